@@ -1,0 +1,35 @@
+// 256x64 single-port macro with separate read and write requests
+module mqe_sram_256x64 (
+  input  logic         clk,
+  input  logic         rd_en,
+  input  logic         wr_en,
+  input  logic [7:0]   rd_addr,
+  input  logic [7:0]   wr_addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  logic chip_enable;
+  logic [7:0] address;
+
+  assign chip_enable = rd_en || wr_en;
+  assign address = wr_en ? wr_addr : rd_addr;
+
+  fakeram_256x64 u_macro (
+    .rd_out(rdata),
+    .addr_in(address),
+    .we_in(wr_en),
+    .wd_in(wdata),
+    .clk(clk),
+    .ce_in(chip_enable)
+  );
+
+  // One port only; checked on access cycles, so unknown enables before the
+  // first reset edge do not fire it
+  always_ff @(posedge clk) begin
+    if (rd_en || wr_en) begin
+      assert (!(rd_en && wr_en));
+    end
+  end
+
+endmodule
