@@ -1,0 +1,75 @@
+# GERBERA-MQE mass-quote engine: restricted library, synthesis and checks
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all help library synth audit test-audit equiv clean FORCE
+FORCE:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+
+all: synth
+
+help:
+	@echo "make library       restricted cell list from the kit's Liberty (build/lib)"
+	@echo "make synth         synthesis of mqe_bank and mqe_engine (build/LEVEL/synth)"
+	@echo "make audit         barred cells in the synthesized netlists"
+	@echo "make test-audit    the audit must fail on a netlist with a barred cell"
+	@echo "make equiv        synthesized bank proved equal to its RTL (equiv-mqe_engine: the top)"
+
+# RTL, package first
+RTL_FILES := rtl/mqe_pkg.sv $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Restricted library, derived from the kit at build time. DONT_USE_FILE holds one
+# barred cell a line and binds synthesis, repair, clock tree and ECO at both levels;
+# the layout flow takes it as DONT_USE_CELLS.
+LIBRARY_VTS := LVT RVT SLVT
+LIBRARY_CORNERS := SS TT FF
+LIBRARY_DIR := $(BUILD)/lib
+LIBRARY_OPTIONS := --lib-dir $(PLATFORM_DIR)/lib/NLDM $(foreach vt,$(LIBRARY_VTS),--vt $(vt)) \
+                   $(foreach corner,$(LIBRARY_CORNERS),--corner $(corner))
+LIBERTY_INPUTS = $(shell scripts/derive_library --list-inputs $(LIBRARY_OPTIONS))
+DONT_USE_FILE := $(LIBRARY_DIR)/dont_use.txt
+DONT_USE_CELLS = $(shell cat $(DONT_USE_FILE))
+DONT_USE_LIST := $(DONT_USE_FILE)
+export DONT_USE_FILE
+
+# The platform has one typical view of each SRAM
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Wire between the top's logic and each bank port (ps), out of the bank's port
+# budgets as its constraints derive them; the top's synthesis must leave it free
+BANK_PORT_WIRES := ent_*=35 res_*=280 rpt_*=105 core_rst_n=280 ring_*=350 scan_*=280
+
+# The constraints source the sign-off's port budget helper
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+$(LIBRARY_DIR)/inputs.sha: FORCE
+	@scripts/content_stamp $@ scripts/derive_library $(LIBERTY_INPUTS) -- $(LIBRARY_OPTIONS)
+
+$(DONT_USE_FILE): $(LIBRARY_DIR)/inputs.sha
+	scripts/derive_library --out $(LIBRARY_DIR) $(LIBRARY_OPTIONS)
+
+library: $(DONT_USE_FILE)
+
+include tools/synth.mk
+include tools/equiv.mk
+include $(wildcard tools/layout.mk)
+
+# Cell audit of the synthesized netlists
+audit: $(DONT_USE_FILE) $(BUILD)/mqe_bank/synth/mqe_bank.v $(BUILD)/mqe_engine/synth/mqe_engine.v
+	scripts/audit_cells $(DONT_USE_FILE) $(BUILD)/mqe_bank/synth/mqe_bank.v $(BUILD)/mqe_engine/synth/mqe_engine.v
+
+# The audit must fail on a netlist with a barred cell, and name that cell
+test-audit: $(DONT_USE_FILE)
+	@mkdir -p $(BUILD)/tests
+	@if scripts/audit_cells $(DONT_USE_FILE) tests/cases/audit_banned.v > $(BUILD)/tests/audit_banned.txt; then \
+	    echo "audit passed a netlist with a barred cell"; exit 1; fi
+	@grep -q 'INVxp33_ASAP7_75t_R 1' $(BUILD)/tests/audit_banned.txt || \
+	    { echo "audit did not name the barred cell"; cat $(BUILD)/tests/audit_banned.txt; exit 1; }
+	@cat $(BUILD)/tests/audit_banned.txt
+	@echo "audit failed on the planted cell, as it must"
+
+clean:
+	rm -rf $(LIBRARY_DIR) $(BUILD)/mqe_bank/synth $(BUILD)/mqe_engine/synth $(BUILD)/mqe_bank/equiv $(BUILD)/mqe_engine/equiv $(BUILD)/tests
