@@ -1,7 +1,4 @@
-# Floorplan and scan targets of mqe_bank and mqe_engine, held against a
-# database of the floorplan or of the placed design (DESIGN_DB), or a DEF
-# (DESIGN_DEF with the LEFs of the flow's settings). Prints each figure and
-# exits with 1 on a miss.
+# Floorplan and scan targets of both levels, held against a placed design
 
 set misses 0
 
@@ -23,7 +20,9 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Design
+# A database (DESIGN_DB) or a DEF (DESIGN_DEF, with the flow's LEFs), of the
+# floorplan or of the placed design. Each figure is printed, and the check
+# exits with 1 on a miss.
 if {[info exists ::env(DESIGN_DEF)]} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)

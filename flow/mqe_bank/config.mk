@@ -1,0 +1,41 @@
+# Bank partition mqe_bank, hardened once and placed eight times in mqe_engine
+
+export DESIGN_NAME     = mqe_bank
+export DESIGN_NICKNAME = mqe_bank
+export PLATFORM        = asap7
+export SDC_FILE        = $(dir $(DESIGN_CONFIG))../../constraints/mqe_bank_func.sdc
+
+# Libraries: flops and clock buffers in the first Vt, both corners for repair
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: starting utilization of cells and macros over the core
+export CORE_UTILIZATION    = 52
+export CORE_MARGIN         = 1.08
+export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))../scripts/bank_outline.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Macros, taps, power grid and scan flops
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../scripts/bank_macros.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_TAPCELL_TCL    = $(dir $(DESIGN_CONFIG))../scripts/row_taps.tcl
+export PDN_TCL             = $(dir $(DESIGN_CONFIG))../scripts/bank_pdn.tcl
+export POST_PDN_TCL        = $(dir $(DESIGN_CONFIG))../scripts/scan_swap.tcl
+
+# Placement, scan stitching and pins
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_stitch.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PRE_IO_PLACEMENT_TCL          = $(dir $(DESIGN_CONFIG))../scripts/bank_pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))../scripts/place_repair.tcl
+export SKIP_REPORT_METRICS           = 1

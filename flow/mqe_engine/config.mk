@@ -1,0 +1,41 @@
+# Engine top level mqe_engine, with eight placed mqe_bank partitions
+
+export DESIGN_NAME     = mqe_engine
+export DESIGN_NICKNAME = mqe_engine
+export PLATFORM        = asap7
+export SDC_FILE        = $(dir $(DESIGN_CONFIG))../../constraints/mqe_engine_func.sdc
+
+# Libraries, with the bank's abstract and its timing views from placement
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank.lef
+export ADDITIONAL_LIBS = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
+                         $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
+                         $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank_fast.lib
+
+# Floorplan: the outline follows from the bank's abstract, which the hook
+# reads before the floorplan is made
+export CORE_UTILIZATION    = 10
+export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))../scripts/top_outline.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Partitions and keep-out, taps, power grid and scan flops
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_TAPCELL_TCL    = $(dir $(DESIGN_CONFIG))../scripts/row_taps.tcl
+export PDN_TCL             = $(dir $(DESIGN_CONFIG))../scripts/top_pdn.tcl
+export POST_PDN_TCL        = $(dir $(DESIGN_CONFIG))../scripts/scan_swap.tcl
+
+# Placement, scan stitching and pins
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_stitch.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M7
+export PRE_IO_PLACEMENT_TCL          = $(dir $(DESIGN_CONFIG))../scripts/top_pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))../scripts/place_repair.tcl
+export SKIP_REPORT_METRICS           = 1
