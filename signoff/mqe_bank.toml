@@ -1,0 +1,105 @@
+include = "signoff/mqe_bank.limits.toml"
+design = "designs/mqe_bank.json"
+
+[files]
+synth = "build/mqe_bank/synth/mqe_bank.v"
+def = "build/mqe_bank/final/mqe_bank.def"
+gds = "build/mqe_bank/final/mqe_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mqe_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mqe_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Port budgets of the partition, derived in the specification from the top's wires and registers
+
+# Entries from the queue register beside the bank, and ent_ready back to its pop logic
+[[timing.port]]
+name = "ent_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Results to the reorder window in the middle of the spine
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Reports to the merge hop of the bank's half of the spine, and its registered ready
+[[timing.port]]
+name = "rpt_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Core reset from the last stage of the top's reset pipeline
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Register ring and its reset, 5.5 ns outside each way
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan chain 5 is the ring domain's
+[[timing.port]]
+name = "scan_in[5]"
+modes = ["func"]
+input_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out[5]"
+modes = ["func"]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan chains 0 to 4 run to the top's south edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan shift at 100 MHz, every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Drivers and loads of the remaining ports (clocks, scan_en) in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
