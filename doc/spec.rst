@@ -252,7 +252,7 @@ Bank units
    * - Pipeline
      - S0 to S7, replace, cross and insert, with bypasses of row, set and slot
    * - Report queue
-     - Four records, each with room for one entry's ``BOOK_LEVELS + 2``
+     - Five records, each with room for one entry's ``BOOK_LEVELS + 2``
        reports, read out one report a cycle onto ``rpt_``
    * - Clear sequencer
      - Writes zero to all 256 index sets and book rows after a core reset
@@ -454,7 +454,7 @@ The head entry issues on an issue cycle unless one of two stalls holds.
   takes the row from that entry's S6 register.
 * Report queue reservation. Every issued entry reserves one record of
   ``BOOK_LEVELS + 2`` reports until the record has been read out. The head
-  issues only while fewer than four records are reserved, so the queue has
+  issues only while fewer than five records are reserved, so the queue has
   room for the worst case of every entry in flight and of the new one.
 
 Entries in flight are always an even number of stages apart, because they issue
@@ -550,14 +550,18 @@ removal.
 Report queue
 ------------
 
-The queue holds four records, ``4 * (BOOK_LEVELS + 2)`` reports or 24 at the
+The queue holds five records, ``5 * (BOOK_LEVELS + 2)`` reports or 30 at the
 planned 4 levels. A record keeps the levels that its reports are made from
 (price, quantity and maker) rather than whole 128-bit reports, and the reports
 are formed as the record is read. Records are read in order, one report a
 cycle, skipping positions that hold no report. On an issue cycle the entries in
 S2, S4 and S6 still hold their records, and the new entry needs one more, so
-four records are needed to issue at the full rate. A deeper queue would not
-raise the sustained rate, because ``rpt_`` carries one report a cycle for the
+four records are the least that can issue at the full rate. A record is only
+freed once its reports have left, one a cycle, so with four records a steady
+load of about one report an entry already stalls issue: the bank bench's
+workload measured 484 series per 1,000 cycles with four records and 499 with
+five. A fifth record costs about 900 cells. A deeper queue would not raise the
+sustained rate further, because ``rpt_`` carries one report a cycle for the
 whole engine while ``in_`` brings up to two entries a cycle. A bank sends its
 reports in entry order.
 
@@ -1085,8 +1089,8 @@ bank in cycle 4, exactly in time.
 Report queue size
 -----------------
 
-Four reservations of ``BOOK_LEVELS + 2`` reports give 24 places at the planned 4
-levels and 32 at 6 levels, as derived above. With ``rpt_ready`` held low, a
+Five reservations of ``BOOK_LEVELS + 2`` reports give 30 places at the planned
+4 levels and 40 at 6 levels, as derived above. With ``rpt_ready`` held low, a
 bank stops issuing once its queue can't take another entry's worst case, and no
 report is lost.
 
@@ -1217,11 +1221,11 @@ Scan chains
 -----------
 
 Five ``core_clk`` chains of at most 2,000 flops hold 10,000 flops a bank. A
-rough count at ``BOOK_LEVELS`` = 4 gives 7,500 to 8,500: the 512-bit row
-registers of S2 to S7 (up to 3,072), the four report records of about 520
-bits each (about 2,100), and the entry, set and slot fields carried through the
-stages and the input register. The margin is small, and the trial's flop count
-is checked against it.
+plan-level count at ``BOOK_LEVELS`` = 4 gave 7,500 to 8,500 before the RTL: the 512-bit row
+registers of S2 to S7 (up to 3,072), the five report records of about 450
+bits each (about 2,300), and the entry, set and slot fields carried through the
+stages and the input register. The trial synthesis gave 5,721 flops (run r01),
+about 1,150 a chain.
 
 Power and IR drop
 -----------------

@@ -103,3 +103,10 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan chains are stitched after placement, and scan_en only opens the clock gates
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"

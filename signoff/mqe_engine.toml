@@ -36,3 +36,10 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan chains are stitched after placement; scan_mode bypasses the reset synchronizers
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"

@@ -1,0 +1,68 @@
+Run records
+===========
+
+Each run that decided something has a row here and a short record beside this
+file. Figures come from the run named, on the commit named. Slack is in ns at
+the slow corner with 5% derates and 33 ps setup uncertainty; hold is at the fast
+corner. Cells count placed standard cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - r01
+     - ffa3c2c
+     - mqe_bank
+     - synthesis, BOOK_LEVELS 3, 4 and 5
+     - +0.002
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,703
+     - 2,842 um2 of cells
+   * - r01
+     - ffa3c2c
+     - mqe_engine
+     - synthesis
+     - +0.003
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,034
+     - 3,583 um2 of cells
+   * - r02
+     - ffa3c2c
+     - mqe_bank
+     - detailed placement
+     - +0.055
+     - 0
+     - not repaired
+     - not run
+     - not run
+     - 22,147
+     - 195.86 x 155.86 um die, 54.9% used
+   * - r02
+     - ffa3c2c
+     - mqe_engine
+     - detailed placement
+     - +0.119
+     - 0
+     - not repaired
+     - not run
+     - not run
+     - 32,364
+     - 817.78 x 396.05 um die, 2.06:1
+
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``.
