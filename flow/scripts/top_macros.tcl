@@ -24,8 +24,11 @@ if {$pitch - $bank_width > 12 * $dbu} {
   utl::error FLW 952 "Channels of [expr {double($pitch - $bank_width) / $dbu}] um are wider than 12 um."
 }
 
+# place_macro rounds x up to the 48 nm placement grid, which pushed the east
+# column 24 nm out of the core: round each column down to that grid instead
+set grid [expr {round(0.048 * $dbu)}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {double([$core xMin] + $column * $pitch) / $dbu}]
+  set x [expr {double(([$core xMin] + $column * $pitch) / $grid * $grid) / $dbu}]
   set north [dict get $banks $column]
   set south [dict get $banks [expr {$column + 4}]]
   place_macro -macro_name [$north getName] -orientation R0 \
