@@ -85,7 +85,7 @@ flow run that covers it. Bench runs are selected with ``+test=NAME``.
        ``rpt_ready`` is low loses fill reports.
      - Medium
      - Every entry in flight reserves ``BOOK_LEVELS + 2`` reports, and the
-       queue holds four such reservations.
+       queue holds five such reservations.
      - ``mqe_bank_tb`` ``dr7`` and ``mqe_engine_tb`` ``report_stall``
    * - DR-8
      - The ring input had no ready, and a write in the first ring cycle after
