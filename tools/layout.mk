@@ -94,6 +94,12 @@ check-floorplan-$(1):
 	export DESIGN_DB=$$($(1)_RESULTS)/2_2_floorplan_macro.odb; $$($(1)_RUN) scripts/check_floorplan.tcl
 	export DESIGN_DB=$$($(1)_RESULTS)/3_place.odb; $$($(1)_RUN) scripts/check_floorplan.tcl
 
+# Placement checks: constraints, endpoints, macros and supplies
+.PHONY: check-place-$(1)
+check-place-$(1):
+	$$($(1)_RUN) flow/scripts/place_checks.tcl > $$($(1)_WORK)/place_checks.txt 2>&1; \
+	  status=$$$$?; grep -v '^read ' $$($(1)_WORK)/place_checks.txt; exit $$$$status
+
 # Picture of the placed level
 .PHONY: image-$(1)
 image-$(1):
@@ -134,6 +140,27 @@ test-check-floorplan:
 	  { echo "the floorplan check did not name the turned memory"; exit 1; }
 	@grep 'check_floorplan:' build/tests/bank_turned_macro.txt
 	@echo "the floorplan check failed on the turned memory, as it must"
+
+# Each placement check must fail on a copy of the placed bank with one fault
+# in it, at the item that covers the fault. The log case reads the output of
+# the constraints case as a flow log.
+place_fault_case = \
+	@if export $(2); $(mqe_bank_RUN) flow/scripts/place_checks.tcl > $(BUILD)/tests/place_$(1).txt 2>&1; then \
+	  echo "the placement checks passed $(1)"; exit 1; fi; \
+	awk '/^  $(3) .*FAIL$$/ { shown = found = 1; print; next } shown && /^      / { print; next } { shown = 0 } \
+	  END { exit !found }' $(BUILD)/tests/place_$(1).txt || { echo "the placement checks missed $(1)"; exit 1; }
+
+.PHONY: test-place-checks
+test-place-checks:
+	@mkdir -p $(BUILD)/tests
+	@export DESIGN_DB=$(mqe_bank_RESULTS)/3_place.odb FAULT_DIR=$(BUILD)/tests; \
+	  $(mqe_bank_RUN) tests/cases/place_faults.tcl | grep '^fault'
+	$(call place_fault_case,unmatched_sdc,CHECK_SDC=tests/cases/bank_unmatched_port.sdc,empty queries. bank_unmatched_port.sdc read again)
+	$(call place_fault_case,unmatched_log,FLOW_LOGS=$(BUILD)/tests/place_unmatched_sdc.txt,empty queries in place_unmatched_sdc.txt)
+	$(call place_fault_case,open_clock,DESIGN_DB=$(BUILD)/tests/open_clock.odb,check_setup)
+	$(call place_fault_case,macro_overlap,DESIGN_DB=$(BUILD)/tests/macro_overlap.odb,overlapping)
+	$(call place_fault_case,open_supply,DESIGN_DB=$(BUILD)/tests/open_supply.odb,supply pins off VDD or VSS)
+	@echo "the placement checks failed on each fault, as they must"
 
 .PHONY: layout check-floorplan images
 layout: place-mqe_bank place-mqe_engine
