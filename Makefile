@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all help library synth audit test-audit equiv clean FORCE
+.PHONY: all help library synth audit test-audit equiv ci-flow clean FORCE
 FORCE:
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +16,16 @@ help:
 	@echo "make synth         synthesis of mqe_bank and mqe_engine (build/LEVEL/synth)"
 	@echo "make audit         barred cells in the synthesized netlists"
 	@echo "make test-audit    the audit must fail on a netlist with a barred cell"
-	@echo "make equiv        synthesized bank proved equal to its RTL (equiv-mqe_engine: the top)"
+	@echo "make equiv         synthesized bank proved equal to its RTL (equiv-mqe_engine: the top)"
+	@echo "make check-place-LEVEL  constraints, endpoints, macros and supplies of the placed level"
+	@echo "make test-place-checks  each placement check must fail on a placed bank with one fault"
+	@echo "make equiv-placed-mqe_bank  placed bank, scan and repair included, proved equal to its RTL"
+	@echo "make early-LEVEL   early sign-off of the placed level (build/ci/early-LEVEL)"
+	@echo "make ci-flow       CI's flow through placement, with its checks, in order"
+	@echo "make scan-shift-LEVEL  shift through every chain of the level's netlist (GATE_NETLIST.LEVEL, placed by default)"
+	@echo "make test-scan-shift   the shift check must fail on a bank chain that skips a flop"
+	@echo "make xcheck-LEVEL  no control output unknown after reset, on the RTL and the netlist"
+	@echo "make test-xcheck   the reset check must fail on a bank run without reset"
 
 # RTL, package first
 RTL_FILES := rtl/mqe_pkg.sv $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -56,6 +65,8 @@ library: $(DONT_USE_FILE)
 include tools/synth.mk
 include tools/equiv.mk
 include $(wildcard tools/layout.mk)
+include $(wildcard tools/backend.mk)
+include tools/sim.mk
 
 # Cell audit of the synthesized netlists
 audit: $(DONT_USE_FILE) $(BUILD)/mqe_bank/synth/mqe_bank.v $(BUILD)/mqe_engine/synth/mqe_engine.v
@@ -71,5 +82,24 @@ test-audit: $(DONT_USE_FILE)
 	@cat $(BUILD)/tests/audit_banned.txt
 	@echo "audit failed on the planted cell, as it must"
 
+# Early sign-off of each placed level: its constraints in every mode and corner, and its taps
+EARLY_LEVELS := mqe_bank mqe_engine
+.PHONY: $(addprefix early-,$(EARLY_LEVELS))
+$(addprefix early-,$(EARLY_LEVELS)): early-%:
+	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(BUILD)/ci/early-$*
+
+# CI's flow through placement. Each step must pass before the next starts.
+CI_FLOW := test-audit synth place-mqe_bank check-place-mqe_bank equiv-placed-mqe_bank \
+           place-mqe_engine check-place-mqe_engine check-floorplan test-check-floorplan \
+           test-place-checks early-mqe_bank early-mqe_engine
+
+ci-flow:
+	@for target in $(CI_FLOW); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target failed"; exit 1; }; \
+	    echo "ci-flow: $$target passed in $$(( $$(date +%s) - start )) s"; \
+	done
+
 clean:
-	rm -rf $(LIBRARY_DIR) $(BUILD)/mqe_bank/synth $(BUILD)/mqe_engine/synth $(BUILD)/mqe_bank/equiv $(BUILD)/mqe_engine/equiv $(BUILD)/tests
+	rm -rf $(LIBRARY_DIR) $(BUILD)/mqe_bank/synth $(BUILD)/mqe_engine/synth $(BUILD)/mqe_bank/equiv $(BUILD)/mqe_engine/equiv $(BUILD)/tests \
+	    $(BUILD)/mqe_bank/equiv-placed $(BUILD)/ci
