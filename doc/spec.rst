@@ -135,8 +135,8 @@ Top units
      - 32-entry window indexed by tag, written from the eight ``res_`` buses
        and from the ingress, released in order two a beat on ``ack_``
    * - ``mqe_report_merge``
-     - Chain of merge hops along the spine, one for each column of two banks,
-       with a registered ready at every hop, ending in the ``rpt_`` stage
+     - Two merge hops along the spine, each serving two columns of banks,
+       with a registered ready at every input, ending in the ``rpt_`` stage
    * - ``mqe_ring_node``
      - The top's ring node, with the maker enable table for 256 makers and
        ``ring_in_ready``
@@ -208,11 +208,14 @@ only its registered ready. This keeps the 500 ps outside budget of
 Report merge
 ------------
 
-The merge chain runs west to east with one hop for each column of banks,
-placed in the spine between the column's north and south bank. A hop takes
-the chain from the west and the two banks of its column into a two-entry
-queue, and the last hop feeds the ``rpt_`` stage at the east edge, which holds
-up to two reports. The ready to each input is a registered grant, given a
+The merge chain runs west to east in two hops. The west hop sits in the
+spine between the first two columns and takes the reports of ``u_bank0``,
+``u_bank1``, ``u_bank4`` and ``u_bank5``. The east hop sits between the last two
+columns and takes the west hop's output and the reports of ``u_bank2``,
+``u_bank3``, ``u_bank6`` and ``u_bank7``. Each hop writes a two-entry queue, and
+the east hop feeds the ``rpt_`` stage at the east edge, which holds up to two
+reports. Two hops rather than one a column keep the chain short, and no bank is
+more than about 150 um from its hop. The ready to each input is a registered grant, given a
 cycle ahead when the queue will have room. Grants rotate among the waiting
 inputs, so no bank waits forever. Each hop is a queue, so the reports of one
 bank stay in order. The order between banks is set by the chain and carries

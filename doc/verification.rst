@@ -1,0 +1,155 @@
+============
+Verification
+============
+
+Both levels have a self-checking testbench written from the specification and
+checked against the reference model in ``model/mqe_model_pkg.sv``. The model
+handles one entry at a time in arrival order, bank by bank, so every result and
+report of the RTL must equal the model's in order. The sign-off command runs the
+benches in Verilator, and the same benches run in the four-state simulator.
+Each bench has a watchdog and ends with ``BENCH PASS``.
+
+Benches
+=======
+
+.. list-table:: Bank bench ``mqe_bank_tb``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Distinct series back to back with about one report an entry; prints
+       ``bank_series_per_kcycle`` and gives the activity for power
+   * - ``latency``
+     - Entries sent alone at random issue phases; prints ``bank_latency_cycles``
+   * - ``dr1``
+     - Fill then re-quote, partial fill then re-quote, two makers at one price,
+       push-out of the worst level, a remainder below a full side, maximum
+       quantities, band limits at 0 and at full scale
+   * - ``dr2``
+     - The same series one to four slots apart on both issue phases, with
+       crossing, band, replace and cancel outcomes; prints
+       ``series_spacing_cycles``
+   * - ``dr3``
+     - A full set, a band purge or cancel that frees a way, and a new pair in
+       the next slots
+   * - ``dr7``
+     - ``rpt_ready`` held low for thousands of cycles while entries sweep a whole
+       side and push out levels
+   * - ``random`` (seeds 1 to 3)
+     - Random traffic on few series and makers with set collisions and random
+       ``rpt_ready``
+   * - ``core_reset`` (seeds 1 and 2)
+     - Core resets of 1 to 30 cycles in mid-traffic, the whole clear checked
+       before ``ent_ready`` rises, an entry in the first ready cycle, the band of
+       the ring used after the reset (DR-6)
+   * - ``ring_reset``
+     - Ring resets alone, a write in the first ring cycle after, commit pairs at
+       every spacing, a commit right after a core reset
+
+.. list-table:: Engine bench ``mqe_engine_tb``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Back-to-back 64-series quotes round robin over four banks; prints
+       ``engine_series_per_kcycle`` and gives the activity for power
+   * - ``paired``, ``eight``
+     - Two entries a beat for one bank over four banks, and round robin over
+       eight banks (DR-4); each prints ``engine_series_per_kcycle``
+   * - ``random`` (seeds 1 to 3)
+     - Random makers, series and counts, with bursty backpressure on
+       ``ack_ready``, ``rpt_ready`` and ``in_valid``
+   * - ``hazard``
+     - One series following itself closely through a bank, heavy crossing
+   * - ``report_stall``
+     - ``rpt_ready`` held low while whole sides are swept (DR-7), then a bound on
+       each bank's wait at the report merge
+   * - ``corner``
+     - A full index set in every bank, disabled makers, counts of 0, odd counts
+       and 255, band edges, purges, bad quotes, full-range prices and
+       quantities
+   * - ``core_reset``
+     - DR-6 and the header-first rule: a core reset in mid-message, then a new
+       message in the first cycle ``in_ready`` is high, checked against the
+       ring's values
+   * - ``ring_reset``
+     - DR-8: a ring write in the first ring cycle ``ring_in_ready`` is high,
+       read back; both resets together
+   * - ``ring_traffic``
+     - Ring writes, reads and commits during traffic, and committed seeds that
+       take effect only at the next clear
+
+Figures
+=======
+
+The figures below come from ``signoff run --only bench,coverage,mutants`` on
+commit 2c9616d (bank and engine benches before the mutant work) and from the
+mutant runs on the benches of the following commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank
+     - Engine
+   * - Throughput (series per 1,000 cycles)
+     - 499 (at least 490)
+     - 1,939 in each even-spread run (at least 1,900)
+   * - Latency and spacing (cycles)
+     - 8 and 4 (at most 11 and 4)
+     -
+   * - Lines and branches covered
+     - 100% and 100%
+     - 100% and 99.3%
+   * - Mutants caught, all and control
+     - 30 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+Mutants that no test catches
+============================
+
+Each of these was read in the RTL and in the mutated netlist. None can be
+caught without checking behaviour that the specification leaves free, so they
+stay as listed weaknesses of the benches rather than reasons to change the
+design.
+
+* ``mqe_ack_seq``, the window's result OR stuck on one input: it matters only
+  when two result ports write one tag in the same cycle, which can't happen
+  because tags in flight are distinct.
+* ``mqe_bank_entry_pipe``, a flags bit of the slot's write data stuck: the
+  flags are stored with the quote as sent and no function reads them back.
+* ``mqe_engine``, the reset term of the window's ``ack_ready`` stuck at 1: it
+  only lets ``ack_data`` move while ``ack_valid`` is 0 during a reset.
+* ``mqe_ring_node``, the ``ready`` register's reset value stuck at 1:
+  ``ring_in_ready`` rises one ring cycle earlier, when every node is already out
+  of reset.
+* ``mqe_bank_input``, the tail register's load enable stuck at 1: the extra
+  loads come only while one entry is held, and the tail is always reloaded
+  before it is used, so it costs power and nothing else.
+* ``mqe_ring_commit``, the load pulse held for the whole synchronized valid:
+  it reloads the shadows from hold registers that can't change meanwhile.
+* ``mqe_bank_clear``, the commit request's reset stuck off: the request rises
+  one core cycle earlier after a reset, which the asynchronous crossing already
+  allows.
+
+Own checks of the netlists
+==========================
+
+``make scan-shift-LEVEL`` traces every scan chain of the placed netlist from
+its ``scan_in`` to its ``scan_out`` and shifts a pseudo-random stream through it
+end to end, the top's chains through all eight banks. ``make test-scan-shift``
+shows both the trace and the shift failing on a copy of the bank with one flop
+skipped. ``make xcheck-LEVEL`` runs each level from an unknown state through its
+resets in the four-state simulator, on the RTL and on the placed netlist, and
+fails if a control output is unknown after reset.
+
+Not covered by the benches: the hash seed's effect on which set a pair lands in
+(the seed is checked by read-back and by quotes still being found before the
+next clear), the cases whose order the specification leaves to timing (a write
+right after a commit at one node, entries in flight while a band commit lands,
+a ring reset between a core reset's end and its commit), and ``scan_out``,
+which the RTL ties low until the chains are stitched.
