@@ -15,11 +15,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan: starting utilization of cells and macros over the core
 export CORE_UTILIZATION    = 52
 export CORE_MARGIN         = 1.08
 export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))../scripts/bank_outline.tcl
+export FOOTPRINT_TCL       = $(dir $(DESIGN_CONFIG))../scripts/restricted_cells.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
@@ -39,3 +41,11 @@ export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(dir $(DESIGN_CONFIG))../scripts/bank_pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))../scripts/place_repair.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# Clock tree on M5 with the memories on the register tree, then setup and
+# hold repair against the tree with the constraints read again
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))../scripts/tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
+export TREE_SDC_FILE          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15

@@ -5,21 +5,23 @@ export DESIGN_NICKNAME = mqe_engine
 export PLATFORM        = asap7
 export SDC_FILE        = $(dir $(DESIGN_CONFIG))../../constraints/mqe_engine_func.sdc
 
-# Libraries, with the bank's abstract and its timing views from placement
+# Libraries, with the routed bank's abstract, timing views and GDS
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export ADDITIONAL_LEFS = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank.lef
-export ADDITIONAL_LIBS = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank_slow.lib
+export ADDITIONAL_LEFS = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/final/mqe_bank.lef
+export ADDITIONAL_LIBS = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/final/mqe_bank_slow.lib
+export ADDITIONAL_GDS  = $(dir $(DESIGN_CONFIG))../../build/mqe_bank/final/mqe_bank.gds
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
-                         $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank_slow.lib
+                         $(dir $(DESIGN_CONFIG))../../build/mqe_bank/final/mqe_bank_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
-                         $(dir $(DESIGN_CONFIG))../../build/mqe_bank/abstract/mqe_bank_fast.lib
+                         $(dir $(DESIGN_CONFIG))../../build/mqe_bank/final/mqe_bank_fast.lib
 
 # Floorplan: the outline follows from the bank's abstract, which the hook
 # reads before the floorplan is made
 export CORE_UTILIZATION    = 10
 export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))../scripts/top_outline.tcl
+export FOOTPRINT_TCL       = $(dir $(DESIGN_CONFIG))../scripts/restricted_cells.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
@@ -39,3 +41,15 @@ export IO_PLACER_V                   = M7
 export PRE_IO_PLACEMENT_TCL          = $(dir $(DESIGN_CONFIG))../scripts/top_pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))../scripts/place_repair.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# Clock tree on M5, balanced against the banks' insertion delay from their
+# views, then setup and hold repair against the tree with the constraints
+# read again
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))../scripts/tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
+export TREE_SDC_FILE          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+
+# Final report: resistance of the power-only layers for its drop analysis
+export PRE_FINAL_REPORT_TCL   = $(dir $(DESIGN_CONFIG))../scripts/top_layer_rc.tcl

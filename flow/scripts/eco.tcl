@@ -1,0 +1,114 @@
+# Last hold and electrical repairs on the routed design. Nothing is changed
+# when nothing fails on extracted wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# Case analysis of the constraints, lifted while slews are judged and
+# repaired: the timer gives constant nets (scan_en) no slew, while sign-off
+# judges them
+set cases {}
+set sdc [open $::env(RESULTS_DIR)/5_route.sdc]
+foreach line [split [read $sdc] \n] {
+  if {[string match set_case_analysis* $line]} {
+    lappend cases $line
+  }
+}
+close $sdc
+
+proc restore_cases {} {
+  foreach line $::cases {
+    uplevel #0 $line
+  }
+}
+
+proc misses {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco.spef
+  read_spef $::env(OBJECTS_DIR)/eco.spef
+  set hold [sta::endpoint_violation_count min]
+  set setup_wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  set hold_wns [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  unset_case_analysis [all_inputs]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  restore_cases
+  return [dict create hold $hold slew $slew capacitance $capacitance fanout $fanout \
+    setup_wns $setup_wns hold_wns $hold_wns]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set before [misses]
+utl::info FLW 970 "Before the ECO: $before"
+
+if {[dict get $before hold] + [dict get $before slew] + [dict get $before capacitance] \
+    + [dict get $before fanout] > 0} {
+  set standing [dict create]
+  foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [cell_state $inst]
+  }
+
+  # Slew, load and fanout, then hold, with the fillers out of the way. The
+  # hold margin was spent in the tree stage, so only ends that fail are
+  # mended here.
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [all_inputs]
+  repair_design -verbose
+  restore_cases
+  repair_timing -hold -hold_margin 0 -verbose
+
+  # Only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [lindex [dict get $standing $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net at a new, resized or moved cell are routed again
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [cell_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 971 "[dict size $nets] nets routed again."
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  utl::info FLW 972 "After the ECO: [misses]"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,215 @@
+# Memory clock pins on the register tree, then setup and hold repair against
+# the built tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port budgets now count from the tree's mean arrival, so the constraints
+# are read again. The flow has dropped SDC_FILE by this step.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Late arrival of a clock's rising edge at a pin, slow corner
+proc late_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    utl::error FLW 963 "No arrival of $clock at $pin."
+  }
+  return $late
+}
+
+# Leaf nets of the tree below a root net: nets that clock registers, reached
+# through buffers and inverters with the root's polarity
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
+        set output [driver_of_inst $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ [string match *INV* $name]}]]
+        }
+      }
+    }
+    if {$registers > 0 && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Nets from a leaf up to the root with the leaf's polarity, nearest first
+proc tree_path {leaf} {
+  set path [list $leaf]
+  set inverted 0
+  set net $leaf
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $name]} {
+      break
+    }
+    set net [[input_of $inst] getNet]
+    set inverted [expr {$inverted ^ [string match *INV* $name]}]
+    if {!$inverted} {
+      lappend path $net
+    }
+  }
+  return $path
+}
+
+# A memory's clock pin lies at its north end, 100 um or more from the
+# nearest register, so each memory gets a driver of its own: a buffer beside
+# a tree net's driver, the long wire on M5, and a buffer beside the pin. Of
+# the nets on the way from the nearest leaf to the root, the one that brings
+# the memory closest to the registers' mean arrival less a lead is kept. The
+# lead clocks the memories a little early, which spares hold buffers at
+# their inputs for a little setup on the way in.
+set lead 20.0
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+set taken {}
+set number 0
+foreach item $::memory_clock_pins {
+  lassign $item inst_name pin_name root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [center_of [$iterm getBBox]] pin_x pin_y
+
+  set leaf "NULL"
+  set best_distance 0
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    if {[$net getName] in $taken} {
+      continue
+    }
+    lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$leaf eq "NULL" || $distance < $best_distance} {
+      set leaf $net
+      set best_distance $distance
+    }
+  }
+  if {$leaf eq "NULL"} {
+    utl::error FLW 961 "No leaf net of $root_name is left for $inst_name/$pin_name."
+  }
+  lappend taken [$leaf getName]
+
+  set stem "memory_clock_$number"
+  incr number
+  set near [odb::dbInst_create $block $buffer_master ${stem}_pin]
+  set far [odb::dbInst_create $block $buffer_master ${stem}_tree]
+  set wire [odb::dbNet_create $block ${stem}_wire]
+  set pin_net [odb::dbNet_create $block ${stem}_pin]
+  [driver_of_inst $far] connect $wire
+  [input_of $near] connect $wire
+  [driver_of_inst $near] connect $pin_net
+  $iterm connect $pin_net
+  $near setLocation [expr {$pin_x - 2 * $dbu}] [expr {$pin_y - 2 * $dbu}]
+  $near setPlacementStatus PLACED
+
+  set best ""
+  set best_error 0
+  foreach net [tree_path $leaf] {
+    if {[driver_of $net] eq "NULL"} {
+      continue
+    }
+    [input_of $far] disconnect
+    [input_of $far] connect $net
+    lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
+    $far setLocation $x $y
+    $far setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set arrival [late_arrival [string map {\\ {}} $inst_name]/$pin_name $root_name]
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [list $net $x $y $arrival]
+      set best_error $error
+    }
+  }
+  lassign $best net x y arrival
+  [input_of $far] disconnect
+  [input_of $far] connect $net
+  $far setLocation $x $y
+  utl::info FLW 962 [format "%s/%s from %s, %.1f ps against %.1f ps." \
+    $inst_name $pin_name [$net getName] $arrival $target]
+}
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Slew and load with case analysis lifted: the timer gives constant nets
+# (scan_en) no slew, so the flow's repairs leave them alone, while sign-off
+# judges them. They get room here for the wires to come.
+set_dont_use $::env(DONT_USE_CELLS)
+set cases {}
+set sdc [open $::env(TREE_SDC_FILE)]
+foreach line [split [read $sdc] \n] {
+  if {[string match set_case_analysis* $line]} {
+    lappend cases $line
+  }
+}
+close $sdc
+unset_case_analysis [all_inputs]
+repair_design -slew_margin 10 -verbose
+foreach line $cases {
+  eval $line
+}
+
+# Setup and hold against the tree
+repair_timing_helper
+
+# Where setup leaves no room for the hold margin, as on the feed-through
+# from core_rst_n to ent_ready, hold gets what room there is
+repair_timing -hold -hold_margin 0 -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
