@@ -105,7 +105,7 @@ clean:
 	    $(BUILD)/mqe_bank/equiv-placed $(BUILD)/ci
 
 # Benches and mutants of each level, judged by the sign-off command
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: $(addprefix ci-function-,$(EARLY_LEVELS))
 $(addprefix ci-function-,$(EARLY_LEVELS)): ci-function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function-$*
@@ -121,3 +121,18 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory $(CI_SIMS)
 	@echo "ci: 4 passed, 0 failed"
+
+# Feed points of the top's supplies for IR drop, from its routed DEF (the file is committed)
+.PHONY: feed-points
+feed-points:
+	scripts/feed_points $(BUILD)/mqe_engine/final/mqe_engine.def signoff/mqe_engine_power.toml
+
+# Every level from a clean checkout to GDS, then the whole sign-off of the bank,
+# then of the top, then the project's own checks. Runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory backend
+	signoff run signoff/mqe_bank.toml
+	signoff run signoff/mqe_engine.toml
+	$(MAKE) --no-print-directory own-checks

@@ -110,3 +110,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# Commit handshake between the ring and the core: request, valid and acknowledge
+# each cross through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_commit.acknowledge", "u_ring.u_commit.commit_valid", "u_ring.u_commit.request"]
+reason = "four-phase commit handshake between ring_clk and core_clk"
+
+# The hold registers change only while the handshake is idle, and the core loads
+# its shadows from them when the synchronized valid rises
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_commit.hold"]
+to = ["u_ring.u_commit.shadow"]
+reason = "ring registers copied into hold registers, loaded into the core's shadows under the synchronized commit valid"

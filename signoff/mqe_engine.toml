@@ -1,4 +1,4 @@
-include = "signoff/mqe_engine.limits.toml"
+include = ["signoff/mqe_engine.limits.toml", "signoff/mqe_engine_power.toml"]
 design = "designs/mqe_engine.json"
 patience = 4
 
@@ -43,3 +43,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# Both resets are asynchronous inputs, each through its own reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two clock domains, released through reset synchronizers"
+
+# Commit handshake between the ring and the core: request, valid and acknowledge
+# each cross through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_commit.acknowledge", "u_ring_node.u_commit.commit_valid", "u_ring_node.u_commit.request"]
+reason = "four-phase commit handshake between ring_clk and core_clk"
+
+# The hold registers change only while the handshake is idle, and the core loads
+# its shadows from them when the synchronized valid rises
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_commit.hold"]
+to = ["u_ring_node.u_commit.shadow"]
+reason = "maker enables copied into hold registers, loaded into the core's shadows under the synchronized commit valid"
