@@ -1,0 +1,19 @@
+name,figure,value
+mqe_bank,bench_bank_latency_cycles,8
+mqe_bank,bench_bank_series_per_kcycle,499
+mqe_bank,bench_series_spacing_cycles,4
+mqe_bank,bench_workload_end_ns,17532
+mqe_bank,bench_workload_start_ns,428
+mqe_bank,cell_area_um2,3913.86
+mqe_bank,core_area_um2,29757.8
+mqe_bank,die_area_um2,30528.1
+mqe_bank,excepted_endpoints,140
+mqe_bank,exceptions,10
+mqe_bank,hold_slack_ns,0.014119
+mqe_bank,max_delays_ns,11.111
+mqe_bank,period_ns,1.111
+mqe_bank,power_mw,55.165
+mqe_bank,setup_slack_ns,0.052839
+mqe_bank,synth_cells,19703
+mqe_bank,timed_endpoints,25766
+mqe_bank,wire_length_um,311650
