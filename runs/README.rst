@@ -64,5 +64,39 @@ corner. Cells count placed standard cells without taps and fill.
      - not run
      - 32,364
      - 817.78 x 396.05 um die, 2.06:1
+   * - r03
+     - 1029927
+     - mqe_bank
+     - routed, ECO, GDS
+     - +0.017 (flow)
+     - 0
+     - -0.005 (flow)
+     - 120 edges over derated capacity, none short of tracks
+     - 0 router markers
+     - 26,623
+     - 3,914 um2 of cells, 56.4% used
+   * - r03
+     - 1029927
+     - mqe_engine
+     - routed, ECO, GDS
+     - +0.096 (flow)
+     - 0
+     - +0.010 (flow)
+     - 346 edges over derated capacity, none short of tracks
+     - 0 router markers
+     - 43,128
+     - 5,706 um2 of cells, 78.6% used
+   * - r04
+     - f2029dc
+     - mqe_bank
+     - whole sign-off, SIGNOFF PASS
+     - +0.053
+     - 0
+     - +0.014
+     - none
+     - 0 judged (33,471 stock-rule markers)
+     - 26,623
+     - 30,528 um2 die
 
-Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``.
+Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
+``r03_first_route.rst``, ``r04_bank_signoff.rst``.
