@@ -139,8 +139,8 @@ foreach item $::memory_clock_pins {
 
   set stem "memory_clock_$number"
   incr number
-  set near [odb::dbInst_create $block $buffer_master ${stem}_pin]
-  set far [odb::dbInst_create $block $buffer_master ${stem}_tree]
+  set near [odb::dbInst_create $block $buffer_master ${stem}_near]
+  set far [odb::dbInst_create $block $buffer_master ${stem}_far]
   set wire [odb::dbNet_create $block ${stem}_wire]
   set pin_net [odb::dbNet_create $block ${stem}_pin]
   [driver_of_inst $far] connect $wire
