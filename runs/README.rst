@@ -87,7 +87,7 @@ corner. Cells count placed standard cells without taps and fill.
      - 43,128
      - 5,706 um2 of cells, 78.6% used
    * - r04
-     - f2029dc
+     - 4ed1379
      - mqe_bank
      - whole sign-off, SIGNOFF PASS
      - +0.053

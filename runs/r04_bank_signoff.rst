@@ -2,7 +2,7 @@ r04: whole sign-off of mqe_bank
 ===============================
 
 The routed bank of r03 (commit 1029927, with the memory clock drivers renamed
-in f2029dc) was signed off three times with ``signoff run
+in 4ed1379) was signed off three times with ``signoff run
 signoff/mqe_bank.toml``, about eight minutes each with eight jobs.
 
 The first run failed on nine checks, all from one cause. The tree script had
