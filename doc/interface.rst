@@ -180,8 +180,9 @@ Engine ports
 
 "none" marks a data output that has no reset and is unknown until its first
 valid. ``in_ready``, ``ack_valid``, ``rpt_valid`` and ``ring_in_ready`` go low
-as soon as their reset is asserted, and ``ring_out_valid`` within three ring
-cycles.
+at the first edge of their clock after their reset is asserted, one edge
+before the logic behind them is reset, and ``ring_out_valid`` within three ring
+cycles. A transfer on that first edge is lost with everything else in flight.
 
 The outside budgets in ``func`` are 450 ps on ``in_``, 500 ps on ``ack_`` and
 ``rpt_`` and 4 ns on the ring ports. In ``shift`` every port has 4 ns outside.

@@ -131,18 +131,19 @@ module mqe_engine
     ring_banks_out_of_reset <= &ring_rst_bank_n;
   end
 
-  // The ports go quiet as soon as a reset is asserted, two cycles before the
-  // pipelined reset reaches the logic behind them. A transfer in those cycles
-  // would be lost to the reset anyway.
-  assign ingress_in_valid = in_valid && core_rst_sync_n;
-  assign in_ready = ingress_in_ready && core_rst_sync_n;
-  assign ack_valid = window_ack_valid & {2{core_rst_sync_n}};
-  assign window_ack_ready = ack_ready && core_rst_sync_n;
-  assign rpt_valid = merge_rpt_valid && core_rst_sync_n;
-  assign merge_rpt_ready = rpt_ready && core_rst_sync_n;
-  assign node_ring_in_valid = ring_in_valid && ring_rst_sync_n;
-  assign ring_in_ready = node_ring_in_ready && ring_rst_sync_n;
-  assign ring_out_valid = node_ring_out_valid && ring_rst_sync_n;
+  // The ports go quiet one cycle after a reset is asserted, a cycle before the
+  // pipelined reset reaches the logic behind them. They are gated by the first
+  // pipeline register, not by the synchronizer, whose output falls without a
+  // clock and must reach registers alone.
+  assign ingress_in_valid = in_valid && core_rst_spine_n;
+  assign in_ready = ingress_in_ready && core_rst_spine_n;
+  assign ack_valid = window_ack_valid & {2{core_rst_spine_n}};
+  assign window_ack_ready = ack_ready && core_rst_spine_n;
+  assign rpt_valid = merge_rpt_valid && core_rst_spine_n;
+  assign merge_rpt_ready = rpt_ready && core_rst_spine_n;
+  assign node_ring_in_valid = ring_in_valid && ring_rst_spine_n;
+  assign ring_in_ready = node_ring_in_ready && ring_rst_spine_n;
+  assign ring_out_valid = node_ring_out_valid && ring_rst_spine_n;
 
   // The top's commit is requested from the end of core reset until it lands
   always_ff @(posedge core_clk) begin
