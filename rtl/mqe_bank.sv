@@ -267,6 +267,7 @@ module mqe_bank
   for (genvar m = 0; m < 2; m++) begin : g_index
     mqe_sram_256x64 u_index (
       .clk(core_clk),
+      .rst_n(core_rst_n),
       .rd_en(read_enable),
       .wr_en(write_enable),
       .rd_addr(head_set),
@@ -292,6 +293,7 @@ module mqe_bank
 
     mqe_sram_256x128 u_book (
       .clk(core_clk),
+      .rst_n(core_rst_n),
       .rd_en(read_enable),
       .wr_en(write_enable),
       .rd_addr(head_row),
@@ -317,6 +319,7 @@ module mqe_bank
 
     mqe_sram_256x128 u_slot (
       .clk(core_clk),
+      .rst_n(core_rst_n),
       .rd_en(slot_read_enable),
       .wr_en(slot_write_enable),
       .rd_addr(set_address_s1),

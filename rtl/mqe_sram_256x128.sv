@@ -1,6 +1,7 @@
 // 256x128 single-port macro with separate read and write requests
 module mqe_sram_256x128 (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         rd_en,
   input  logic         wr_en,
   input  logic [7:0]   rd_addr,
@@ -24,10 +25,18 @@ module mqe_sram_256x128 (
     .ce_in(chip_enable)
   );
 
-  // One port only; checked on access cycles, so unknown enables before the
-  // first reset edge do not fire it
+  // One port only. The check starts with the first reset, because before it
+  // the enables come from registers that may hold anything
+  logic armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rd_en || wr_en) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (armed && rst_n && (rd_en || wr_en)) begin
       assert (!(rd_en && wr_en));
     end
   end

@@ -125,3 +125,9 @@ scheme = "qualified"
 from = ["u_ring.u_commit.hold"]
 to = ["u_ring.u_commit.shadow"]
 reason = "ring registers copied into hold registers, loaded into the core's shadows under the synchronized commit valid"
+
+# The single-port assertion in the memory wrappers (DR-5) must stop the bench
+# when the bank issues off its phase
+[[fault]]
+patch = "tests/faults/issue_every_cycle.patch"
+fails = "bench"
