@@ -93,6 +93,11 @@ grt-image-$(1):
 	  REPORT=$$($(1)_WORK)/reports/asap7/$(1)/base/congestion.rpt IMAGE=$$($(1)_REPORT)/5_1_grt_congestion.png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init flow/scripts/congestion_image.tcl
 
+# Own floorplan, layer and scan check on the routed database
+.PHONY: check-floorplan-final-$(1)
+check-floorplan-final-$(1):
+	export DESIGN_DB=$$($(1)_RESULTS)/6_final.odb; $$($(1)_RUN) scripts/check_floorplan.tcl
+
 final-image-$(1):
 	export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && DEF=$$($(1)_FINAL)/$(1).def IMAGE=$$($(1)_FINAL)/$(1).png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init flow/scripts/save_image.tcl
@@ -121,3 +126,32 @@ views-mqe_bank: final-mqe_bank
 
 .PHONY: backend
 backend: views-mqe_bank final-mqe_engine
+
+# Both levels are checked, whichever misses first
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	  $(MAKE) --no-print-directory check-floorplan-final-$$level || status=1; \
+	done; \
+	echo "check-floorplan-final: $$([ $$status = 0 ] && echo met || echo MISS)"; exit $$status
+
+# The routed check must fail on a bank with a signal wire on M7, and on an
+# engine with an M3 wire across the keep-out, and name each
+.PHONY: test-check-floorplan-final
+test-check-floorplan-final:
+	@mkdir -p $(BUILD)/tests
+	@export DESIGN_DB=$(mqe_bank_RESULTS)/6_final.odb FAULT_DIR=$(CURDIR)/$(BUILD)/tests; \
+	  $(mqe_bank_RUN) tests/cases/routed_faults.tcl | grep '^fault'
+	@export DESIGN_DB=$(mqe_engine_RESULTS)/6_final.odb FAULT_DIR=$(CURDIR)/$(BUILD)/tests; \
+	  $(mqe_engine_RUN) tests/cases/routed_faults.tcl | grep '^fault'
+	@if export DESIGN_DB=$(CURDIR)/$(BUILD)/tests/mqe_bank_high_wire.odb; $(mqe_bank_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD)/tests/bank_high_wire.txt 2>&1; then \
+	  echo "the routed floorplan check passed a bank wire on M7"; exit 1; fi
+	@grep -E 'signal nets above M6 +1 +MISS' $(BUILD)/tests/bank_high_wire.txt || \
+	  { echo "the routed floorplan check did not name the bank wire on M7"; exit 1; }
+	@if export DESIGN_DB=$(CURDIR)/$(BUILD)/tests/mqe_engine_keepout_wire.odb; $(mqe_engine_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD)/tests/engine_keepout_wire.txt 2>&1; then \
+	  echo "the routed floorplan check passed an M3 wire across the keep-out"; exit 1; fi
+	@grep -E 'M1 to M4 signal wires inside +1 +MISS' $(BUILD)/tests/engine_keepout_wire.txt || \
+	  { echo "the routed floorplan check did not name the wire across the keep-out"; exit 1; }
+	@echo "the routed floorplan check failed on both wires, as it must"
