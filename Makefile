@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all help library synth audit test-audit equiv ci-flow clean FORCE
+.PHONY: all help library synth audit test-audit equiv ci-flow clean own-checks test-own-checks FORCE
 FORCE:
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -26,6 +26,13 @@ help:
 	@echo "make test-scan-shift   the shift check must fail on a bank chain that skips a flop"
 	@echo "make xcheck-LEVEL  no control output unknown after reset, on the RTL and the netlist"
 	@echo "make test-xcheck   the reset check must fail on a bank run without reset"
+	@echo "make own-checks    the project's own sign-off checks of the final levels (build/own-checks/summary.txt)"
+	@echo "make flat-timing   setup and hold of the engine flat, banks included, in every mode and corner"
+	@echo "make port-clocks   clock arrival at the port registers of each level, the banks' under the top"
+	@echo "make slvt-share    SLVT share of each level's final netlist"
+	@echo "make audit-final   barred cells in the final netlists"
+	@echo "make check-floorplan-final  floorplan, layer and scan targets on the routed databases"
+	@echo "make test-own-checks  each own check must fail on a bad input"
 
 # RTL, package first
 RTL_FILES := rtl/mqe_pkg.sv $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -136,3 +143,129 @@ signoff:
 	signoff run signoff/mqe_bank.toml
 	signoff run signoff/mqe_engine.toml
 	$(MAKE) --no-print-directory own-checks
+
+# Own sign-off checks of the final levels: what the sign-off command leaves out.
+# Netlists and parasitics come from the sign-off's export of each level where
+# it has run, else from the router's final files.
+OWN_DIR := $(BUILD)/own-checks
+OWN_JOBS ?= 3
+OWN_TIMEOUT ?= 40m
+OWN_CHECKS := flat-timing port-clocks slvt-share audit-final check-floorplan-final
+SLVT_MAX_PERCENT := 32
+TIMING_CORNERS := SS FF TT
+CLOCK_CORNERS := SS FF
+.PHONY: $(OWN_CHECKS)
+
+final_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v) $($(1)_RESULTS)/6_final.v)
+final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $($(1)_RESULTS)/6_final.spef)
+
+# A timer session of level $(1) in mode $(2) and corner $(3), with the script
+# $(4), in the folder $(5), and settings $(6) in place of the defaults; the
+# engine is linked with its banks. The session's exit status is kept, since a
+# miss must not stop the other sessions.
+define timer_session
+mkdir -p $(5) && \
+LEVEL=$(1) MODE=$(2) CORNER=$(3) WORK_DIR=$(5) SDC=constraints/$(1)_$(2).sdc \
+  LIBERTY_LIST=$(LIBRARY_DIR)/liberty_$(3).txt MACRO_LIBERTY='$(SRAM_LIBS)' \
+  NETLIST=$(call final_netlist,$(1)) SPEF=$(call final_spef,$(1),$(3)) ROUTED_DB=$($(1)_RESULTS)/6_final.odb \
+  $(if $(filter mqe_engine,$(1)),BLOCK=mqe_bank BLOCK_NETLIST=$(call final_netlist,mqe_bank) \
+    BLOCK_SPEF=$(call final_spef,mqe_bank,$(3)) BLOCK_ROUTED_DB=$(mqe_bank_RESULTS)/6_final.odb) \
+  $(6) timeout $(OWN_TIMEOUT) sta -no_init -no_splash -threads 1 -exit $(4) > $(5)/session.log 2>&1; \
+echo $$? > $(5)/status
+endef
+
+# Verdict of the sessions $(3) of check $(1), whose figure lines start with $(2)
+define session_verdict
+status=0; for session in $(3); do \
+  folder=$(OWN_DIR)/$(1)/$$session; code=$$(cat $$folder/status 2>/dev/null || echo none); \
+  if [ "$$code" = 0 ] || [ "$$code" = 1 ]; then grep -v '^Warning' $$folder/session.log; \
+  else echo "$(2) $$session: could not run (status $$code), see $$folder/session.log"; \
+    grep -v '^Warning' $$folder/session.log | tail -n 5; fi; \
+  [ "$$code" = 0 ] || status=1; \
+done; \
+echo "$(1): $$([ $$status = 0 ] && echo met || echo MISS)"; exit $$status
+endef
+
+# Flat timing of the engine, every mode and corner, a session each
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(mode)-$(corner)))
+.PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(DONT_USE_FILE)
+	@$(call timer_session,mqe_engine,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),scripts/flat_timing.tcl,$(OWN_DIR)/flat-timing/$*)
+
+flat-timing:
+	@$(MAKE) --no-print-directory -j $(OWN_JOBS) $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@$(call session_verdict,flat-timing,flat_timing,$(FLAT_SESSIONS))
+
+# Port registers' clock arrival, each level alone and the engine flat, functional mode
+CLOCK_SESSIONS := $(foreach level,mqe_bank mqe_engine,$(foreach corner,$(CLOCK_CORNERS),$(level)-$(corner)))
+.PHONY: $(addprefix port-clocks-,$(CLOCK_SESSIONS))
+$(addprefix port-clocks-,$(CLOCK_SESSIONS)): port-clocks-%: $(DONT_USE_FILE)
+	@$(call timer_session,$(word 1,$(subst -, ,$*)),func,$(word 2,$(subst -, ,$*)),scripts/port_clocks.tcl,$(OWN_DIR)/port-clocks/$*)
+
+port-clocks:
+	@$(MAKE) --no-print-directory -j $(OWN_JOBS) $(addprefix port-clocks-,$(CLOCK_SESSIONS))
+	@$(call session_verdict,port-clocks,port_clocks,$(CLOCK_SESSIONS))
+
+# SLVT share and cell audit of both final netlists
+slvt-share: $(DONT_USE_FILE)
+	@scripts/slvt_share $(LIBRARY_DIR)/cell_table.tsv $(SLVT_MAX_PERCENT) \
+	  $(call final_netlist,mqe_bank) $(call final_netlist,mqe_engine) && echo "slvt-share: met" || \
+	  { status=$$?; echo "slvt-share: MISS"; exit $$status; }
+
+audit-final: $(DONT_USE_FILE)
+	@scripts/audit_cells $(DONT_USE_FILE) $(call final_netlist,mqe_bank) $(call final_netlist,mqe_engine) && \
+	  echo "audit-final: met" || { status=$$?; echo "audit-final: MISS"; exit $$status; }
+
+# Every own check in turn, each with its log and a line in the summary; a
+# check that stops without its verdict counts as a miss
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/summary.txt
+	@status=0; for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1 || status=1; \
+	  verdict=$$(grep -E "^$$check: (met|MISS)" $(OWN_DIR)/$$check.log | tail -n 1); \
+	  [ -n "$$verdict" ] || { verdict="$$check: could not run"; status=1; }; \
+	  echo "$$verdict, $$(( $$(date +%s) - start )) s, $(OWN_DIR)/$$check.log" | tee -a $(OWN_DIR)/summary.txt; \
+	done; \
+	echo >> $(OWN_DIR)/summary.txt; \
+	grep -hE '^(flat_timing|port_clocks) |: SLVT |banned instances|MISS$$' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) \
+	  >> $(OWN_DIR)/summary.txt; \
+	exit $$status
+
+# Each own check must fail on a bad input. Flat timing gets 400 ps more setup
+# uncertainty on core_clk, port clocks a bank netlist whose ent_ready register
+# is clocked through eight more buffers, the SLVT share a netlist that is half
+# SLVT, the audit a netlist with a barred cell, and the routed floorplan check
+# a stray wire in each level.
+TEST_DIR := $(BUILD)/tests/own-checks
+.PHONY: test-flat-timing test-port-clocks test-slvt-share test-audit-final
+test-flat-timing: $(DONT_USE_FILE)
+	@$(call timer_session,mqe_engine,func,SS,scripts/flat_timing.tcl,$(TEST_DIR)/flat-timing,SDC=tests/cases/engine_func_tight.sdc)
+	@grep -v '^Warning' $(TEST_DIR)/flat-timing/session.log | grep -E '^flat_timing|setup +WNS'
+	@[ "$$(cat $(TEST_DIR)/flat-timing/status)" = 1 ] || { echo "flat timing did not fail on a tight clock"; exit 1; }
+	@grep -qE '^flat_timing func SS: setup WNS -[0-9.]+ .*: MISS$$' $(TEST_DIR)/flat-timing/session.log || \
+	  { echo "flat timing did not report the negative setup slack"; exit 1; }
+	@echo "flat timing failed on the tight clock, as it must"
+
+test-port-clocks: $(DONT_USE_FILE)
+	@mkdir -p $(TEST_DIR)/port-clocks
+	@tclsh tests/cases/late_port_clock.tcl $(call final_netlist,mqe_bank) $(TEST_DIR)/port-clocks/late_clock.v
+	@$(call timer_session,mqe_bank,func,SS,scripts/port_clocks.tcl,$(TEST_DIR)/port-clocks,NETLIST=$(TEST_DIR)/port-clocks/late_clock.v)
+	@grep -E '^  core_clk +all|^port_clocks' $(TEST_DIR)/port-clocks/session.log
+	@[ "$$(cat $(TEST_DIR)/port-clocks/status)" = 1 ] || { echo "the port clock check did not fail on a late register"; exit 1; }
+	@grep -qE 'at u_input\.ent_ready[^,]*, [1-9][0-9]* over' $(TEST_DIR)/port-clocks/session.log || \
+	  { echo "the port clock check did not name the late register"; exit 1; }
+	@echo "the port clock check failed on the late register, as it must"
+
+test-slvt-share: $(DONT_USE_FILE)
+	@if scripts/slvt_share $(LIBRARY_DIR)/cell_table.tsv $(SLVT_MAX_PERCENT) tests/cases/slvt_heavy.v; then \
+	  echo "the SLVT share passed a netlist that is half SLVT"; exit 1; fi
+	@echo "the SLVT share failed on the netlist that is half SLVT, as it must"
+
+test-audit-final: test-audit
+
+test-own-checks:
+	@status=0; for test in test-flat-timing test-port-clocks test-slvt-share test-audit-final test-check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$test || { echo "$$test: the check did not fail as it must"; status=1; }; \
+	done; exit $$status

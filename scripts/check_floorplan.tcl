@@ -170,10 +170,74 @@ if {$level eq "mqe_bank"} {
   }
 }
 
+# Signal wiring of a routed design, decoded once: the number of nets on each
+# layer, and the wire segments and vias on M1 to M4 that enter the keep-out
+proc signal_wiring {keepout} {
+  global block wiring
+  if {[info exists wiring]} {
+    return $wiring
+  }
+  set routed 0
+  set layers [dict create]
+  set inside 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    set used [dict create]
+    set layer ""
+    set last ""
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+        set last ""
+        dict set used [$layer getName] 1
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && [low_inside $keepout $layer $last $point]} {
+          incr inside
+        }
+        set last $point
+      } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [$via getBottomLayer]
+        set top [$via getTopLayer]
+        dict set used [$bottom getName] 1
+        dict set used [$top getName] 1
+        if {$last ne "" && [low_inside $keepout $bottom $last $last]} {
+          incr inside
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+    foreach name [dict keys $used] {
+      dict incr layers $name
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  set wiring [dict create routed $routed layers $layers inside $inside]
+  return $wiring
+}
+
+# A segment from FROM to TO on LAYER, on M1 to M4 and within the box
+proc low_inside {box layer from to} {
+  if {$box eq "" || $layer eq "" || ![regexp {^M[1-4]$} [$layer getName]]} {
+    return 0
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  expr {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax]
+        && max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]}
+}
+
 # Keep-out of the process and voltage monitor
+set keepout ""
 if {$level eq "mqe_engine"} {
   puts "Keep-out"
-  set keepout ""
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {![$blockage isSoft] && abs([um [$box dx]] - 30.0) < 0.5 && abs([um [$box dy]] - 30.0) < 0.5} {
@@ -236,6 +300,10 @@ if {$level eq "mqe_engine"} {
       }
     }
     judge "M1 to M4 shapes inside" [expr {$shapes == 0}] $shapes
+    set wiring [signal_wiring $keepout]
+    if {[dict get $wiring routed] > 0} {
+      judge "M1 to M4 signal wires inside" [expr {[dict get $wiring inside] == 0}] [dict get $wiring inside]
+    }
   }
 }
 
@@ -325,21 +393,22 @@ dict for {layer count} $pin_layers {
   }
 }
 judge "pins above $top_layer" [expr {$high_pins == 0}] $high_pins
-set high_signal 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[regexp {^M(\d)$} [[$shape getTechLayer] getName] -> number] && $number > $top_number} {
-        incr high_signal
-      }
+set wiring [signal_wiring $keepout]
+if {[dict get $wiring routed] == 0} {
+  figure "signal wires" "not routed yet"
+} else {
+  set high_signal 0
+  set used {}
+  foreach layer [lsort -dictionary [dict keys [dict get $wiring layers]]] {
+    set nets [dict get $wiring layers $layer]
+    lappend used "$layer $nets"
+    if {[regexp {^M(\d)$} $layer -> number] && $number > $top_number} {
+      incr high_signal $nets
     }
   }
+  figure "signal nets by layer" [join $used {, }]
+  judge "signal nets above $top_layer" [expr {$high_signal == 0}] $high_signal
 }
-judge "signal wires above $top_layer" [expr {$high_signal == 0}] $high_signal
 set supply_top 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
