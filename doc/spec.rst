@@ -1256,8 +1256,10 @@ size most. The plan is 4, and the accepted range is 3 to 6. The book takes
 ``2 * ceil(BOOK_LEVELS / 2)`` macros, so 3 and 4 levels give ten macros a bank
 and 5 and 6 give twelve. The value is set from the trial synthesis and first
 placement to come nearest 24,000 placed cells and 10 macros a bank, counting
-the hold buffers at the macro inputs, and is then left alone. The final value
-is recorded with its cell and macro counts in the run records.
+the hold buffers at the macro inputs, and is then left alone. The trial (runs r01 and r03) set it at 4: the bank
+synthesized to 19,703 cells, placed at 22,147 and took 173 hold buffers at its
+memory inputs and 412 clock buffers, about 22,700 cells against the 19,000 or
+so that 3 levels would give, with ten macros either way.
 
 The formats and the report index width (3 bits, up to 8 reports an entry)
 hold for every value in the range, and the report queue depth follows its
@@ -1273,3 +1275,20 @@ timing model of the kit is typical only (0.7 V, 25 C), so every figure that
 rests on a macro path, including the S1 match path near 750 ps, is an estimate
 at the slow and fast corners. The kit has no layout for the SRAM macros, so
 the layout checks see them as abstracts.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1ab0d5e. The trial synthesis, the first placement
+and routing of both levels and the first whole sign-off of each level called
+for two changes after the first RTL (commit ffa3c2c), each with the report line
+that called for it in run r05: the top's ports are gated by the first register
+of the reset pipeline rather than by the reset synchronizer (crossings), and
+the memory wrappers' single-port assertion is armed by the first reset
+(gate-level simulation of the top). A later change of function goes in as an
+ECO, with the RTL and scripts of the frozen design left as they are.
+
+The outlines that the 52% starting utilization of the partition gives are
+195.86 x 155.86 um for ``mqe_bank`` (30,528 um2) and 817.776 x 396.048 um for
+``mqe_engine`` (323,878 um2, 2.06:1), from run r03. These are the outlines that
+join the limits.

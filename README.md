@@ -20,9 +20,8 @@ records are in [runs/](runs/README.rst).
 
 ## Status
 
-The RTL is frozen at commit ffa3c2c, with one later change to the top's port
-gating at reset that the sign-off's crossing check called for (see the
-specification's RTL freeze section). `mqe_bank` signs off: SIGNOFF PASS in run
+The RTL is frozen at commit 1ab0d5e (see the specification's RTL freeze
+section for the two changes that the first sign-off runs called for). `mqe_bank` signs off: SIGNOFF PASS in run
 r04. The top has been routed to GDS; its whole sign-off run is r05. The design
 is not signed off until both levels pass and the own checks pass. Open items
 stand in `signoff/pending`, each with its figure.
