@@ -112,7 +112,9 @@ mutant runs on the benches of the following commit.
 Mutants that no test catches
 ============================
 
-Each of these was read in the RTL and in the mutated netlist. None can be
+These survived the last runs of the mutant check (bank: 30 of 30 and 18 of
+20 caught; engine: 27 of 30 and 18 of 20, in CI on commit c7448d3). Each was
+read in the RTL and in the mutated netlist. None can be
 caught without checking behaviour that the specification leaves free, so they
 stay as listed weaknesses of the benches rather than reasons to change the
 design.
@@ -122,8 +124,6 @@ design.
   because tags in flight are distinct.
 * ``mqe_bank_entry_pipe``, a flags bit of the slot's write data stuck: the
   flags are stored with the quote as sent and no function reads them back.
-* ``mqe_engine``, the reset term of the window's ``ack_ready`` stuck at 1: it
-  only lets ``ack_data`` move while ``ack_valid`` is 0 during a reset.
 * ``mqe_ring_node``, the ``ready`` register's reset value stuck at 1:
   ``ring_in_ready`` rises one ring cycle earlier, when every node is already out
   of reset.
