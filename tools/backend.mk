@@ -78,12 +78,14 @@ eco-$(1): route-$(1)
 	fi
 	@grep -E 'FLW-097' $$($(1)_REPORT)/eco.log
 
-# Final report, GDS and the DEF that sign-off reads
+# Final report, GDS and the DEF that sign-off reads. The GDS carries its write
+# date, so it is copied only when its layout differs, and a signed-off level
+# stays the same file for the level above.
 final-$(1): eco-$(1)
 	$$($(1)_BACKEND) finish
 	@mkdir -p $$($(1)_FINAL)
 	export STAGE=6_final DEF=$$($(1)_FINAL)/$(1).def; $$($(1)_SESSION) flow/scripts/export_def.tcl
-	cmp -s $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	scripts/gds_same $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
 	@$$(call $(1)_stage_report,6_final)
 
 # Pictures: the global route's crowded gcells, and the routed level
