@@ -51,5 +51,11 @@ export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tc
 export TREE_SDC_FILE          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 
+# Global route: removal at the reset synchronizers against the shift
+# budget before it, and a buffer at every port that meets logic after the
+# route's repairs
+export PRE_GLOBAL_ROUTE_TCL   = $(dir $(DESIGN_CONFIG))../scripts/reset_release.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(dir $(DESIGN_CONFIG))../scripts/port_buffers.tcl
+
 # Final report: resistance of the power-only layers for its drop analysis
 export PRE_FINAL_REPORT_TCL   = $(dir $(DESIGN_CONFIG))../scripts/top_layer_rc.tcl
