@@ -169,9 +169,15 @@ Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``. The engine's M7, M8 and M9 mesh is
-fed from the chip's bumps, modelled as feed points on M9 for each rail on a
-50 um grid, about 150 a rail over the estimated outline. Inside each bank the
-power pins are on M6 and the grid uses M5 and M6 straps.
+fed from the chip's bumps. Each rail's bumps stand on a 50 um grid centred on
+the die, VSS 25 um above VDD, 136 a rail, and each bump is a 16 um pad with
+five feed points on every M9 strap of its rail under it (1,560 points on VDD
+and 1,600 on VSS, in ``signoff/mqe_engine_power.toml``). The chip plan must
+confirm this bump map. M8 and M9 are 1.8 um straps at 6 um pitch a rail, and
+the banks get M7 straps every 2.4 um a rail that land on their M6 pins. Inside
+each bank the power pins are on M6 and the grid uses M5 and M6 straps. The
+drop measured at the top is 0.85% on VDD and 0.91% on VSS, with each bank
+drawing the 55.2 mW of its own sign-off run.
 
 The 3% static IR drop of the engine is shared as 2% at the top and 1% in each
 bank (12.6 mV and 6.3 mV at 0.63 V). The chip's own drop up to the bumps is

@@ -984,8 +984,9 @@ input. The datapath fills the band between the macros and the port edge.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The bank's grid has M5 and M6 straps and power pins on M6. The top's M7,
-M8 and M9 mesh lands on those pins and is fed at the chip's bumps, modelled as
-feed points on M9 for each rail on a 50 um grid.
+M8 and M9 mesh lands on those pins and is fed at the chip's bumps on a 50 um
+grid a rail, each modelled as a 16 um pad with feed points on the M9 straps
+under it.
 
 
 Clocking
