@@ -97,6 +97,29 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged (33,471 stock-rule markers)
      - 26,623
      - 30,528 um2 die
+   * - r05
+     - f2029dc
+     - mqe_engine
+     - whole sign-off, stopped in DRC; failed crossings, gatesim, electrical, removal in shift, IR
+     - +0.096
+     - 0
+     - +0.004 (func FF)
+     - none
+     - not finished
+     - 43,128
+     - 323,878 um2 die
+   * - r06
+     - c0604b8
+     - mqe_engine
+     - power, ir, electrical and slack of sign-off
+     - +0.097
+     - 0
+     - +0.010
+     - none
+     - not run
+     - see r06
+     - IR 0.85% VDD, 0.91% VSS
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_first_route.rst``, ``r04_bank_signoff.rst``.
+``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
+``r06_top_grid.rst``.
