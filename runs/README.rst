@@ -119,7 +119,29 @@ corner. Cells count placed standard cells without taps and fill.
      - not run
      - see r06
      - IR 0.85% VDD, 0.91% VSS
+   * - r07
+     - c0604b8
+     - mqe_engine
+     - whole sign-off, every check but levels passed
+     - +0.097
+     - 0
+     - +0.010
+     - none
+     - 0 judged (1,144,812 stock-rule markers)
+     - 45,650
+     - 323,878 um2 die, IR 0.91%
+   * - r08
+     - 79f7f93
+     - mqe_bank
+     - whole sign-off on the frozen RTL, SIGNOFF PASS
+     - +0.053
+     - 0
+     - +0.014
+     - none
+     - 0 judged
+     - 26,623
+     - 30,528 um2 die, IR 0.33%
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
-``r06_top_grid.rst``.
+``r06_top_grid.rst``, ``r07_engine_signoff.rst``, ``r08_bank_signoff.rst``.

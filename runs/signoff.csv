@@ -17,3 +17,17 @@ mqe_bank,setup_slack_ns,0.052839
 mqe_bank,synth_cells,19703
 mqe_bank,timed_endpoints,25766
 mqe_bank,wire_length_um,311650
+mqe_engine,bench_engine_series_per_kcycle,1939
+mqe_engine,cell_area_um2,6088.51
+mqe_engine,core_area_um2,318468
+mqe_engine,die_area_um2,323879
+mqe_engine,excepted_endpoints,1056
+mqe_engine,exceptions,15
+mqe_engine,hold_slack_ns,0.010333
+mqe_engine,max_delays_ns,11.111
+mqe_engine,period_ns,1.111
+mqe_engine,power_mw,447.879
+mqe_engine,setup_slack_ns,0.097338
+mqe_engine,synth_cells,24235
+mqe_engine,timed_endpoints,33426
+mqe_engine,wire_length_um,889019

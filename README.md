@@ -21,32 +21,52 @@ records are in [runs/](runs/README.rst).
 ## Status
 
 The RTL is frozen at commit 1ab0d5e (see the specification's RTL freeze
-section for the two changes that the first sign-off runs called for). `mqe_bank` signs off: SIGNOFF PASS in run
-r04. The top has been routed to GDS; its whole sign-off run is r05. The design
-is not signed off until both levels pass and the own checks pass. Open items
-stand in `signoff/pending`, each with its figure.
+section for the two changes that the first sign-off runs called for).
+`mqe_bank` signs off on the frozen RTL: SIGNOFF PASS in run r08. The whole
+sign-off of `mqe_engine` (r07) passed every check but `levels`, which asked for
+the bank's run on the frozen RTL; with r08 made, the top's whole run is
+repeated as r09. The project's own checks (flat timing in both modes at every
+corner, port-register clocks, SLVT share, final cell audit, routed floorplan,
+scan shift, reset check) all pass (r07). Nothing stands in `signoff/pending`.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, bank | 1.111 ns, 33 ps uncertainty, 5% OCV | +0.053 ns setup slack (sign-off) | 4ed1379, r04 |
-| Hold at SS and FF, bank | not negative, 8 ps uncertainty | +0.014 ns (FF), +0.037 ns (SS) | 4ed1379, r04 |
-| Core clock and hold, top | as above | see r05 | |
-| Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (7 at the issue phase) | 4ed1379, r04 (bank bench `latency`) |
-| Replacement spacing of one series | at most 4 cycles | 4 | 4ed1379, r04 (bank bench `dr2`) |
-| Bank throughput | at least 490 series per 1,000 cycles | 499 | 4ed1379, r04 (bank bench `workload`) |
-| Engine throughput, even spreads | at least 1,900 series per 1,000 cycles | 1,939 in each of `workload`, `paired`, `eight` | 2c9616d, engine bench |
-| Partition starting utilization | 52% | 52% at the floorplan, 56.4% routed | 4ed1379, r04 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | bank +0.053 ns, top +0.097 ns setup slack | bank 79f7f93 r08, top c0604b8 r07 |
+| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.014 ns, top +0.010 ns (FF) | bank 79f7f93 r08, top c0604b8 r07 |
+| Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.053 ns, hold +0.010 ns (func FF) | c0604b8, r07 own checks |
+| Scan shift at 100 MHz | met | setup +4.568 ns, hold +0.010 ns at the top | c0604b8, r07 |
+| Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (7 at the issue phase) | 79f7f93, r08 bench `latency` |
+| Replacement spacing of one series | at most 4 cycles | 4 | 79f7f93, r08 bench `dr2` |
+| Bank throughput | at least 490 series per 1,000 cycles | 499 | 79f7f93, r08 bench `workload` |
+| Engine throughput, even spreads | at least 1,900 series per 1,000 cycles | 1,939 (minimum of `workload`, `paired`, `eight`) | c0604b8, r07 |
+| Partition starting utilization | 52% | 52% at the floorplan, 56.4% routed | 1029927, r03 |
 | Top outline | about 2:1 | 817.78 x 396.05 um, 2.06:1 | 1029927, r03 |
-| Channels between partitions | at most 12 um | about 10 um | 1029927, r03 |
-| Keep-out of the monitor, 30 x 30 um | no cells, no M1 to M4 | met by the floorplan check | 1029927, r03 |
-| Bank size | about 24,000 cells with hold buffers | 26,623 placed (4,262 hold buffers, about 2,200 on scan links) | 4ed1379, r04 |
-| Top's own cells | about 19,000 | 43,128 placed (25,034 at synthesis) | 1029927, r03 |
-| SLVT share | at most 32% at each level | bank 2.6%, top 8.5% | 1029927, r03 |
-| Static IR drop | 1% bank, 2% top | bank 0.33% | 4ed1379, r04 |
-| Banned cells in the final netlist | zero | zero at both levels | 1029927, r03 |
-| Routing layers | M1 to M6 bank, M1 to M7 top, M8 and M9 power | met (bank by sign-off routing check) | 4ed1379, r04 |
+| Channels between partitions | at most 12 um | 9.96 to 10.01 um | c0604b8, r07 own checks |
+| Keep-out of the monitor, 30 x 30 um | no cells, no M1 to M4 | met (routed check) | c0604b8, r07 own checks |
+| Bank size | about 24,000 cells with hold buffers | 26,623 placed (4,262 hold buffers, about 2,200 on scan links) | 79f7f93, r08 |
+| Top's own cells | about 19,000 | 45,650 placed (24,235 at synthesis) | c0604b8, r07 |
+| All cells of the engine | about 211,000 | 258,634 placed (8 x 26,623 + 45,650); 181,795 at synthesis | c0604b8, r07 and r08 |
+| SLVT share | at most 32% at each level | bank 2.6%, top 11.8% | c0604b8, r07 own checks |
+| Static IR drop | 1% bank, 2% top | bank 0.33%, top 0.91% | bank 79f7f93 r08, top c0604b8 r07 |
+| Banned cells in the final netlists | zero | zero at both levels | c0604b8, r07 own checks |
+| Routing layers | M1 to M6 bank, M1 to M7 top, M8 and M9 power | met | bank 79f7f93 r08, top c0604b8 r07 |
+
+Open items, none of them a sign-off check: the engine places at about
+259,000 cells against the requirements' estimate of 211,000. Three causes are
+known: the top's own logic synthesizes to 24,235 cells against 19,000, global
+route repair adds about 6,300 buffers at the top on nets into or over the banks
+that no limit asks for, and about 2,200 hold buffers a bank sit on scan links,
+because the chains are stitched before the clock tree; reordering the chains
+along the tree would remove most of them. The bank keeps the flow's port
+buffers without the top's port-buffer hook, since adding it would rebuild the
+signed-off bank.
+
+The paths through the memories and the power of the memories are estimates,
+because the kit's memory views are typical only and the memories have no
+layout. The bump map of the IR analysis is an assumption that the chip plan
+must confirm.
 
 ## Building
 
