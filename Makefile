@@ -269,3 +269,22 @@ test-own-checks:
 	@status=0; for test in test-flat-timing test-port-clocks test-slvt-share test-audit-final test-check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$test || { echo "$$test: the check did not fail as it must"; status=1; }; \
 	done; exit $$status
+
+# Hand-off views of both levels: GDS, DEF, netlist, SPEF and SDC of each, and
+# the bank's abstract and its timing view at each corner
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: backend
+	@mkdir -p $(HANDOFF)
+	@for level in mqe_bank mqe_engine; do \
+	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.def $(HANDOFF)/ && \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v && \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef && \
+	  cp $$results/6_final.sdc $(HANDOFF)/$$level.sdc || exit 1; \
+	done
+	cp $(BUILD)/mqe_bank/final/mqe_bank.lef $(BUILD)/mqe_bank/final/mqe_bank_slow.lib \
+	  $(BUILD)/mqe_bank/final/mqe_bank_typical.lib $(BUILD)/mqe_bank/final/mqe_bank_fast.lib $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	scripts/audit_cells $(DONT_USE_FILE) $(HANDOFF)/mqe_bank.v $(HANDOFF)/mqe_engine.v > $(HANDOFF)/audit.txt
+	@ls $(HANDOFF)

@@ -12,9 +12,12 @@ The ports and registers themselves are specified in the Interface document.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. Each view comes for the
-engine, and the partition's abstract and timing model come as well, because
-the routed top holds eight placed instances of one hardened bank.
+``make handoff`` builds the views from a clean checkout into
+``build/handoff``. The partition's abstract and timing model come with the
+engine's views, because the routed top holds eight placed instances of one
+hardened bank. The engine's own abstract and timing model are not built yet:
+until they are, the chip team places the engine from its DEF and times it
+flat from its netlists and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +31,25 @@ the routed top holds eight placed instances of one hardened bank.
      - Routed top merged with the bank layout. The kit has no layout for its
        SRAM macros, so they appear as empty cells, to be filled with the
        chip's own SRAM layout.
+   * - DEF
+     - ``mqe_engine``, ``mqe_bank``
+     - Routed layout of each level, with the M9 supply straps of the top
    * - LEF
-     - ``mqe_engine``, ``mqe_bank``
-     - Abstracts with pins, blockages and the M9 power feed points
+     - ``mqe_bank``
+     - Abstract with pins and blockages, written from the routed bank
    * - Liberty
-     - ``mqe_engine``, ``mqe_bank``
-     - One timing model per corner: SS at 0.63 V and 100 C, FF at 0.77 V and
-       0 C
+     - ``mqe_bank``
+     - One timing model per corner (SS, TT, FF), each written in a session of
+       its own from constraints without driving cells
    * - Netlist
      - ``mqe_engine``, ``mqe_bank``
-     - Verilog, hierarchical, with ``u_bank0`` to ``u_bank7`` as instances of
-       ``mqe_bank``, scan stitched
+     - Verilog of each level; the top's has ``u_bank0`` to ``u_bank7`` as
+       instances of ``mqe_bank``; scan stitched
    * - SPEF
      - ``mqe_engine``, ``mqe_bank``
      - Extracted parasitics of each level
    * - SDC
-     - ``mqe_engine``
+     - ``mqe_engine``, ``mqe_bank``
      - Constraints by mode (``func``, ``shift``) with the port budgets below
    * - Audit
      - ``mqe_engine``, ``mqe_bank``
@@ -57,9 +63,8 @@ levels. A chip-level ECO inside the engine must use the same list.
 Outline and pins
 ================
 
-The engine is a rectangle of about 2:1, estimated at 825 x 412 um with banks
-of about 197 x 167 um. The measured outline replaces these figures after the
-trial synthesis. Signals route on M1 to M7, and M8 and M9 carry power only.
+The engine is a rectangle of 817.776 x 396.048 um (2.06:1) with banks of
+195.86 x 155.86 um, from the partition's 52% starting utilization (run r03). Signals route on M1 to M7, and M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
