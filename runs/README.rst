@@ -141,7 +141,19 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 26,623
      - 30,528 um2 die, IR 0.33%
+   * - r09
+     - 8a56427
+     - mqe_engine
+     - whole sign-off, SIGNOFF PASS
+     - +0.097
+     - 0
+     - +0.010
+     - none
+     - 0 judged
+     - 45,650
+     - 323,878 um2 die, IR 0.91%
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
-``r06_top_grid.rst``, ``r07_engine_signoff.rst``, ``r08_bank_signoff.rst``.
+``r06_top_grid.rst``, ``r07_engine_signoff.rst``, ``r08_bank_signoff.rst``,
+``r09_engine_signoff.rst``.

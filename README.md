@@ -22,10 +22,9 @@ records are in [runs/](runs/README.rst).
 
 The RTL is frozen at commit 1ab0d5e (see the specification's RTL freeze
 section for the two changes that the first sign-off runs called for).
-`mqe_bank` signs off on the frozen RTL: SIGNOFF PASS in run r08. The whole
-sign-off of `mqe_engine` (r07) passed every check but `levels`, which asked for
-the bank's run on the frozen RTL; with r08 made, the top's whole run is
-repeated as r09. The project's own checks (flat timing in both modes at every
+`mqe_bank` signs off on the frozen RTL: SIGNOFF PASS in run r08. `mqe_engine`
+signs off with it: SIGNOFF PASS in run r09 (its first whole run, r07, passed
+every check but `levels`, which asked for the bank's run on the frozen RTL). The project's own checks (flat timing in both modes at every
 corner, port-register clocks, SLVT share, final cell audit, routed floorplan,
 scan shift, reset check) all pass (r07). Nothing stands in `signoff/pending`.
 
@@ -33,8 +32,8 @@ scan shift, reset check) all pass (r07). Nothing stands in `signoff/pending`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | bank +0.053 ns, top +0.097 ns setup slack | bank 79f7f93 r08, top c0604b8 r07 |
-| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.014 ns, top +0.010 ns (FF) | bank 79f7f93 r08, top c0604b8 r07 |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | bank +0.053 ns, top +0.097 ns setup slack | bank 79f7f93 r08, top c0604b8 r07 and r09 |
+| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.014 ns, top +0.010 ns (FF) | bank 79f7f93 r08, top c0604b8 r07 and r09 |
 | Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.053 ns, hold +0.010 ns (func FF) | c0604b8, r07 own checks |
 | Scan shift at 100 MHz | met | setup +4.568 ns, hold +0.010 ns at the top | c0604b8, r07 |
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (7 at the issue phase) | 79f7f93, r08 bench `latency` |
@@ -49,9 +48,9 @@ scan shift, reset check) all pass (r07). Nothing stands in `signoff/pending`.
 | Top's own cells | about 19,000 | 45,650 placed (24,235 at synthesis) | c0604b8, r07 |
 | All cells of the engine | about 211,000 | 258,634 placed (8 x 26,623 + 45,650); 181,795 at synthesis | c0604b8, r07 and r08 |
 | SLVT share | at most 32% at each level | bank 2.6%, top 11.8% | c0604b8, r07 own checks |
-| Static IR drop | 1% bank, 2% top | bank 0.33%, top 0.91% | bank 79f7f93 r08, top c0604b8 r07 |
+| Static IR drop | 1% bank, 2% top | bank 0.33%, top 0.91% | bank 79f7f93 r08, top c0604b8 r07 and r09 |
 | Banned cells in the final netlists | zero | zero at both levels | c0604b8, r07 own checks |
-| Routing layers | M1 to M6 bank, M1 to M7 top, M8 and M9 power | met | bank 79f7f93 r08, top c0604b8 r07 |
+| Routing layers | M1 to M6 bank, M1 to M7 top, M8 and M9 power | met | bank 79f7f93 r08, top c0604b8 r07 and r09 |
 
 Open items, none of them a sign-off check: the engine places at about
 259,000 cells against the requirements' estimate of 211,000. Three causes are
