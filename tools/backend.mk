@@ -11,7 +11,7 @@ BACKEND_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 # in layout.mk, a stage whose inputs changed in content is removed, and the
 # flow goes on from there by file dates.
 BACKEND_STAGES     := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
-HOOKS.4_1_cts      := PRE_CTS_TCL POST_CTS_TCL
+HOOKS.4_1_cts      := PRE_CTS_TCL POST_CTS_TCL SCAN_RESTITCH_TCL
 HOOKS.5_1_grt      := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 HOOKS.5_2_route    := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL
 HOOKS.5_3_fillcell := PRE_FILLCELL_TCL POST_FILLCELL_TCL
@@ -126,8 +126,120 @@ views-mqe_bank: final-mqe_bank
 	  touch $(mqe_bank_REPORT)/views.done; \
 	fi
 
+# Abstract and timing views of the routed engine for the chip, made as the
+# bank's. The grid gives supply pins on M9 alone, so a session first adds the
+# M8 straps to them in the views' copy of the database. The engine's settings
+# name no typical corner, so the view at TT is given its libraries here.
+TYPICAL_BLOCK_LIBS.mqe_engine = $(mqe_bank_FINAL)/mqe_bank_typical.lib
+ENGINE_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(TYPICAL_BLOCK_LIBS.mqe_engine)
+.PHONY: views-mqe_engine
+views-mqe_engine: final-mqe_engine
+	@if [ ! -f $(mqe_engine_REPORT)/views.done ] || [ $(mqe_engine_RESULTS)/6_final.odb -nt $(mqe_engine_REPORT)/views.done ]; then \
+	  mkdir -p $(mqe_engine_REPORT) $(mqe_engine_FINAL) && \
+	  { $(mqe_engine_SESSION) scripts/supply_pins.tcl > $(mqe_engine_REPORT)/supply_pins.log 2>&1 || \
+	    { tail -n 20 $(mqe_engine_REPORT)/supply_pins.log; exit 1; }; } && \
+	  grep '^supply_pins' $(mqe_engine_REPORT)/supply_pins.log && \
+	  cp $(mqe_engine_RESULTS)/6_final.spef $(mqe_engine_RESULTS)/6_final_views.spef && \
+	  grep -v '^set_driving_cell' $(mqe_engine_RESULTS)/6_final.sdc > $(mqe_engine_RESULTS)/6_final_views.sdc && \
+	  for corner in slow typical fast; do \
+	    $(mqe_engine_BACKEND) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
+	      TYPICAL_LIB_FILES='$(ENGINE_TYPICAL_LIBS)' || exit 1; \
+	    cmp -s $(mqe_engine_RESULTS)/mqe_engine_$$corner.lib $(mqe_engine_FINAL)/mqe_engine_$$corner.lib || \
+	      cp $(mqe_engine_RESULTS)/mqe_engine_$$corner.lib $(mqe_engine_FINAL)/mqe_engine_$$corner.lib; \
+	  done && \
+	  { cmp -s $(mqe_engine_RESULTS)/mqe_engine.lef $(mqe_engine_FINAL)/mqe_engine.lef || \
+	    cp $(mqe_engine_RESULTS)/mqe_engine.lef $(mqe_engine_FINAL)/mqe_engine.lef; } && \
+	  touch $(mqe_engine_REPORT)/views.done; \
+	fi
+
 .PHONY: backend
 backend: views-mqe_bank final-mqe_engine
+
+# Hand-off constraints: a file for each level, mode and corner, with the port
+# budgets written out from the routed tree, and their check against the
+# constraints that the router writes with reference pins. The functional mode
+# is held against the flow's own file, scan shift against the router's write
+# of the shift constraints in the same session. Sessions are timed at one
+# corner, as at sign-off.
+HANDOFF_CORES   ?= 4
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+
+# The flow's file keeps the reference register picked when the tree was built,
+# and each corner here picks its own on the routed tree, which moves every
+# budget of a clock alike: 8.3 ps was seen at the bank. Between ports of one
+# clock only rounding may differ.
+SDC_TOLERANCE := 10
+SDC_SPREAD    := 0.1
+
+# Per level: $(1) is the level. A session times one corner, with typical
+# libraries where the level's settings name none.
+define HANDOFF_LEVEL
+$(1)_CORNER_SESSION = export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+  export TYPICAL_LIB_FILES="$$$${TYPICAL_LIB_FILES:-$$$$TC_NLDM_LIB_FILES $(TYPICAL_BLOCK_LIBS.$(1))}" && \
+  timeout $(LAYOUT_TIMEOUT) $(LAYOUT_EXE) -exit -no_init -threads $(HANDOFF_CORES)
+
+.PHONY: sdc-$(1) check-sdc-$(1)
+sdc-$(1): final-$(1)
+	@mkdir -p $$($(1)_FINAL) $$($(1)_REPORT)/sdc
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=$(1)_$$$${mode}_$$$$corner; log=$$($(1)_REPORT)/sdc/$$$$name.log; \
+	  export VIEW_CORNER=$$$$corner MODE_SDC=constraints/$(1)_$$$$mode.sdc SDC_OUT=$$($(1)_FINAL)/$$$$name.sdc \
+	    SDC_WRITTEN=$$($(1)_REPORT)/sdc/$$$$name.written.sdc; \
+	  $$($(1)_CORNER_SESSION) scripts/standalone_sdc.tcl > $$$$log 2>&1 || { tail -n 20 $$$$log; exit 1; }; \
+	  grep '^standalone_sdc' $$$$log; \
+	done; done
+
+check-sdc-$(1):
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=$(1)_$$$${mode}_$$$$corner; report=$$($(1)_REPORT)/sdc/$$$$name.check.txt; \
+	  reference=$$($(1)_REPORT)/sdc/$$$$name.written.sdc; \
+	  if [ $$$$mode = func ]; then reference=$$($(1)_RESULTS)/6_final.sdc; fi; \
+	  export VIEW_CORNER=$$$$corner REFERENCE_SDC=$$$$reference STANDALONE_SDC=$$($(1)_FINAL)/$$$$name.sdc \
+	    TOLERANCE=$(SDC_TOLERANCE) SPREAD=$(SDC_SPREAD); \
+	  $$($(1)_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $$$$report 2>&1 || status=1; \
+	  grep -E ' against |^  |^check_standalone_sdc|^Error' $$$$report || tail -n 5 $$$$report; \
+	done; done; \
+	echo "check-sdc-$(1): $$$$([ $$$$status = 0 ] && echo met || echo MISS)"; exit $$$$status
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
+
+# The check must fail on an engine file with one budget 100 ps off and one
+# left out, and name both
+TEST_SDC_DIR := $(BUILD)/tests/sdc
+.PHONY: test-check-sdc
+test-check-sdc:
+	@mkdir -p $(TEST_SDC_DIR)
+	@tclsh tests/cases/wrong_port_budget.tcl $(mqe_engine_FINAL)/mqe_engine_func_slow.sdc $(TEST_SDC_DIR)/wrong_port_budget.sdc
+	@export VIEW_CORNER=slow REFERENCE_SDC=$(mqe_engine_RESULTS)/6_final.sdc TOLERANCE=$(SDC_TOLERANCE) SPREAD=$(SDC_SPREAD) \
+	  STANDALONE_SDC=$(CURDIR)/$(TEST_SDC_DIR)/wrong_port_budget.sdc; \
+	  $(mqe_engine_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $(TEST_SDC_DIR)/wrong_port_budget.txt 2>&1; \
+	  echo $$? > $(TEST_SDC_DIR)/wrong_port_budget.status
+	@grep -E '^  MISS|^check_standalone_sdc' $(TEST_SDC_DIR)/wrong_port_budget.txt
+	@[ "$$(cat $(TEST_SDC_DIR)/wrong_port_budget.status)" = 1 ] || \
+	  { echo "the SDC check did not fail on the planted budgets"; exit 1; }
+	@grep -q '^  MISS in_valid input core_clk rise max rise is [0-9.]* ps, .* 100.0 ps off' $(TEST_SDC_DIR)/wrong_port_budget.txt || \
+	  { echo "the SDC check did not name in_valid's setup delay"; exit 1; }
+	@grep -q '^  MISS ack_ready input core_clk rise min rise is constrained in 6_final.sdc alone' \
+	  $(TEST_SDC_DIR)/wrong_port_budget.txt || { echo "the SDC check did not name ack_ready's missing hold delay"; exit 1; }
+	@echo "the SDC check failed on both planted budgets, as it must"
+
+# The engine's timing model beside its routed database at the slow corner:
+# setup and hold of a few inputs of each interface, clock to output of a few
+# outputs, from the clock edge at the port
+MODEL_PORTS_DIR = $(mqe_engine_REPORT)/model_ports
+.PHONY: model-ports-mqe_engine
+model-ports-mqe_engine: views-mqe_engine
+	@mkdir -p $(MODEL_PORTS_DIR)
+	@for source in database model; do \
+	  export ARC_SOURCE=$$source VIEW_CORNER=slow VIEWS_SDC=$(mqe_engine_RESULTS)/6_final_views.sdc \
+	    NETLIST=$(mqe_engine_RESULTS)/6_final.v MODEL_LIB=$(mqe_engine_FINAL)/mqe_engine_slow.lib \
+	    ARC_TABLE=$(MODEL_PORTS_DIR)/$$source.tsv; \
+	  $(mqe_engine_CORNER_SESSION) scripts/port_arcs.tcl > $(MODEL_PORTS_DIR)/$$source.log 2>&1 || \
+	    { tail -n 20 $(MODEL_PORTS_DIR)/$$source.log; exit 1; }; \
+	done
+	@scripts/compare_port_arcs $(MODEL_PORTS_DIR)/model.tsv $(MODEL_PORTS_DIR)/database.tsv | tee $(MODEL_PORTS_DIR)/comparison.txt
 
 # Both levels are checked, whichever misses first
 .PHONY: check-floorplan-final
@@ -157,3 +269,86 @@ test-check-floorplan-final:
 	@grep -E 'M1 to M4 signal wires inside +1 +MISS' $(BUILD)/tests/engine_keepout_wire.txt || \
 	  { echo "the routed floorplan check did not name the wire across the keep-out"; exit 1; }
 	@echo "the routed floorplan check failed on both wires, as it must"
+
+# ---- Hold buffer classes and cells by kind of the routed levels ----
+
+# Each level's saved stages are read from LEVEL_REPORT_DB, by default the
+# level's results, and the tables go to LEVEL_REPORT_OUT. The instance lists
+# of the stages are made again when their database is newer or missing, and
+# a missing database fails.
+REPORT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_1_fill 6_final
+
+define REPORT_LEVEL
+$(1)_REPORT_DB  ?= $$($(1)_RESULTS)
+$(1)_REPORT_OUT ?= $$($(1)_REPORT)
+
+.PHONY: stage-cells-$(1) hold-classes-$(1) cell-kinds-$(1)
+stage-cells-$(1):
+	@mkdir -p $$($(1)_REPORT_OUT)
+	@for stage in $(REPORT_STAGES); do \
+	  list=$$($(1)_REPORT_OUT)/cells_$$$$stage.txt; \
+	  if [ ! -f $$$$list ] || [ ! -f $$($(1)_REPORT_DB)/$$$$stage.odb ] || [ $$($(1)_REPORT_DB)/$$$$stage.odb -nt $$$$list ]; then \
+	    export DESIGN_DB=$$($(1)_REPORT_DB)/$$$$stage.odb CELL_LIST=$$$$list; \
+	    $$($(1)_RUN) scripts/stage_cells.tcl > $$($(1)_REPORT_OUT)/cells_$$$$stage.log 2>&1 || \
+	      { tail -n 5 $$($(1)_REPORT_OUT)/cells_$$$$stage.log; exit 1; }; \
+	  fi; \
+	done
+
+# Worst hold path through every chain of hold buffers in each mode on the
+# routed database with its parasitics, then the classes of the chains
+hold-classes-$(1): stage-cells-$(1)
+	@for mode in func shift; do \
+	  export DESIGN_DB=$$($(1)_REPORT_DB)/6_final.odb SPEF=$$($(1)_REPORT_DB)/6_final.spef \
+	    SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc MODE=$$$$mode HOLD_PATHS=$$($(1)_REPORT_OUT)/hold_paths_$$$$mode.tsv; \
+	  $$($(1)_RUN) scripts/hold_paths.tcl > $$($(1)_REPORT_OUT)/hold_paths_$$$$mode.log 2>&1 || \
+	    { tail -n 5 $$($(1)_REPORT_OUT)/hold_paths_$$$$mode.log; exit 1; }; \
+	  grep '^hold_paths:' $$($(1)_REPORT_OUT)/hold_paths_$$$$mode.log; \
+	done
+	@scripts/hold_classes $(1) $$($(1)_REPORT_OUT)/hold_paths_func.tsv $$($(1)_REPORT_OUT)/hold_paths_shift.tsv \
+	  $$(foreach stage,4_cts 5_1_grt 5_route 6_1_fill 6_final,$$(stage)=$$($(1)_REPORT_OUT)/cells_$$(stage).txt) \
+	  > $$($(1)_REPORT_OUT)/hold_classes.new
+	@mv $$($(1)_REPORT_OUT)/hold_classes.new $$($(1)_REPORT_OUT)/hold_classes.txt
+	@sed -n '/^By endpoint kind/,/^$$$$/p;/^By stage/,/^$$$$/p;/^Scan links/,$$$$p' $$($(1)_REPORT_OUT)/hold_classes.txt
+
+# Cells of the final database by kind and the stage that first holds them
+cell-kinds-$(1): stage-cells-$(1)
+	@export DESIGN_DB=$$($(1)_REPORT_DB)/6_final.odb CELL_KINDS=$$($(1)_REPORT_OUT)/cell_kinds.txt \
+	  STAGE_LISTS="$$(foreach stage,$(filter-out 6_final,$(REPORT_STAGES)),$$(stage)=$$($(1)_REPORT_OUT)/cells_$$(stage).txt)"; \
+	  $$($(1)_RUN) scripts/cell_kinds.tcl > $$($(1)_REPORT_OUT)/cell_kinds.log 2>&1 || \
+	    { tail -n 5 $$($(1)_REPORT_OUT)/cell_kinds.log; exit 1; }
+	@cat $$($(1)_REPORT_OUT)/cell_kinds.txt
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call REPORT_LEVEL,$(level))))
+
+# Each report must fail on a missing database and on input it cannot read:
+# the timing session on a level without its final database, the classes on a
+# path table with a short line, and the kinds on a missing stage list
+.PHONY: test-hold-classes test-cell-kinds
+test-hold-classes:
+	@mkdir -p $(BUILD)/tests/no_database
+	@if export DESIGN_DB=$(abspath $(BUILD))/tests/no_database/6_final.odb SPEF=$(mqe_bank_RESULTS)/6_final.spef \
+	    SDC=$(CURDIR)/constraints/mqe_bank_func.sdc MODE=func HOLD_PATHS=$(abspath $(BUILD))/tests/hold_paths.tsv; \
+	    $(mqe_bank_RUN) scripts/hold_paths.tcl > $(BUILD)/tests/hold_paths_missing.txt 2>&1; then \
+	  echo "the hold path session passed a missing database"; exit 1; fi
+	@grep 'hold_paths: cannot read' $(BUILD)/tests/hold_paths_missing.txt
+	@if scripts/hold_classes mqe_bank tests/cases/hold_paths_short_line.tsv tests/cases/hold_paths_short_line.tsv \
+	    6_final=tests/cases/hold_paths_short_line.tsv > $(BUILD)/tests/hold_classes_short.txt 2>&1; then \
+	  echo "the hold classes passed a path table with a short line"; exit 1; fi
+	@grep 'hold_classes: .* line 3 has' $(BUILD)/tests/hold_classes_short.txt
+	@echo "the hold classes failed on the missing database and the short line, as they must"
+
+test-cell-kinds:
+	@mkdir -p $(BUILD)/tests/no_database
+	@if export DESIGN_DB=$(abspath $(BUILD))/tests/no_database/6_final.odb CELL_KINDS=$(abspath $(BUILD))/tests/cell_kinds.txt \
+	    STAGE_LISTS=3_place=$(CURDIR)/tests/cases/hold_paths_short_line.tsv; \
+	    $(mqe_bank_RUN) scripts/cell_kinds.tcl > $(BUILD)/tests/cell_kinds_missing.txt 2>&1; then \
+	  echo "the cell kinds passed a missing database"; exit 1; fi
+	@grep 'cell_kinds: cannot read' $(BUILD)/tests/cell_kinds_missing.txt
+	@if export DESIGN_DB=$(mqe_bank_REPORT_DB)/6_final.odb CELL_KINDS=$(abspath $(BUILD))/tests/cell_kinds.txt \
+	    STAGE_LISTS=3_place=$(abspath $(BUILD))/tests/no_database/cells_3_place.txt; \
+	    $(mqe_bank_RUN) scripts/cell_kinds.tcl > $(BUILD)/tests/cell_kinds_no_list.txt 2>&1; then \
+	  echo "the cell kinds passed a missing stage list"; exit 1; fi
+	@grep 'cell_kinds: cannot read' $(BUILD)/tests/cell_kinds_no_list.txt
+	@echo "the cell kinds failed on the missing database and the missing stage list, as they must"
+# ---- end of hold buffer classes and cells by kind ----

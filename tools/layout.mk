@@ -11,6 +11,12 @@ LAYOUT_LEVELS   := mqe_bank mqe_engine
 # DFFHQx4 has no scan twin, and the platform otherwise maps registers to it
 LAYOUT_DONT_USE  = $(strip $(shell cat $(DONT_USE_LIST) 2>/dev/null) DFFHQx4_ASAP7_75t_*)
 
+# laypnr's repairs also buffer nets into and over hardened blocks against
+# switching neighbours, which no limit of the sign-off asks for: 6,108
+# buffers at the top's global route in r07. The floorplan's closing hook
+# turns these cures off in the database, where later stages find it.
+LAYOUT_FLOORPLAN_HOOK := tools/floorplan_parts.tcl
+
 # Stages and the flow variables that name each stage's own scripts
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
                  2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
@@ -35,6 +41,7 @@ INPUTS.mqe_engine  = $(wildcard $(mqe_bank_WORK)/abstract/*)
 # removed, and the flow starts again from there.
 hook_file = $(shell sed -n 's|^export $(3) *= *$$(dir $$(DESIGN_CONFIG))|flow/$(1)/|p' flow/$(1)/config.mk)
 stage_inputs = $(foreach hook,$(HOOKS.$(2)),$(call hook_file,$(1),$(2),$(hook))) \
+  $(if $(filter 2_1_floorplan,$(2)),$(LAYOUT_FLOORPLAN_HOOK)) \
   $(if $(filter 1_synth,$(2)),$($(1)_RESULTS)/1_2_yosys.v $($(1)_RESULTS)/1_2_yosys.sdc \
     flow/$(1)/config.mk $(INPUTS.$(1)))
 define stage_stamp
@@ -56,7 +63,7 @@ $(1)_ORFS      = mkdir -p $$($(1)_WORK) && cd $$($(1)_WORK) && \
                    -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
                    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
                    OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
-                   DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
+                   DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' POST_FLOORPLAN_TCL=$(CURDIR)/$(LAYOUT_FLOORPLAN_HOOK) \
                    -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 $(1)_RUN       = export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
                    $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_CORES)
