@@ -47,5 +47,17 @@ export SKIP_REPORT_METRICS           = 1
 export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))../scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
+export SCAN_RESTITCH_TCL      = $(dir $(DESIGN_CONFIG))../scripts/scan_restitch.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+export TREE_HOLD_MARGIN       = 15
+
+# No repair at global route: its estimates read the clock tree slower than
+# extraction does, and its hold repair pads ends that just meet (491 buffers
+# for 95 ends in r11). The ECO repairs hold on extracted wires and keeps 6 ps
+# in hand, which flat timing of the engine takes from the bank's own ends.
+export SKIP_INCREMENTAL_REPAIR = 1
+export ECO_HOLD_MARGIN        = 6
+
+# Global route: a buffer at every port that meets logic after the route's
+# repairs, so that the timing views see one driver or load at each port
+export POST_GLOBAL_ROUTE_TCL  = $(dir $(DESIGN_CONFIG))../scripts/port_buffers.tcl

@@ -48,8 +48,18 @@ export SKIP_REPORT_METRICS           = 1
 export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))../scripts/tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
+export SCAN_RESTITCH_TCL      = $(dir $(DESIGN_CONFIG))../scripts/scan_restitch.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+export TREE_HOLD_MARGIN       = 15
+
+# At global route the hold repair pads every end that meets its margin
+# narrowly, at any margin of 0 or more: 1,700 buffers after all ends had met
+# 5 ps in r11, on estimates that read the top's tree 40 to 100 ps slower than
+# extraction does. A margin just under 0 leaves the padding out, and the ECO
+# then keeps 3 ps in hand on extracted wires. Without this stage's repair
+# (r12) setup missed by 4 ps.
+export HOLD_SLACK_MARGIN      = -0.5
+export ECO_HOLD_MARGIN        = 3
 
 # Global route: removal at the reset synchronizers against the shift
 # budget before it, and a buffer at every port that meets logic after the

@@ -8,6 +8,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
+# Hold slack to keep in hand on extracted wires, in ps
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
 # Case analysis of the constraints, lifted while slews are judged and
 # repaired: the timer gives constant nets (scan_en) no slew, while sign-off
 # judges them
@@ -33,6 +36,9 @@ proc misses {} {
   set hold [sta::endpoint_violation_count min]
   set setup_wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
   set hold_wns [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {$hold == 0 && $hold_wns < $::hold_margin} {
+    set hold 1
+  }
   unset_case_analysis [all_inputs]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
@@ -56,15 +62,14 @@ if {[dict get $before hold] + [dict get $before slew] + [dict get $before capaci
     dict set standing [$inst getName] [cell_state $inst]
   }
 
-  # Slew, load and fanout, then hold, with the fillers out of the way. The
-  # hold margin was spent in the tree stage, so only ends that fail are
-  # mended here.
+  # Slew, load and fanout, then hold, with the fillers out of the way. Only
+  # ends short of the ECO's own hold margin are mended here.
   remove_fillers
   global_route -start_incremental
   unset_case_analysis [all_inputs]
   repair_design -verbose
   restore_cases
-  repair_timing -hold -hold_margin 0 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Only new and resized cells move in legalization
   set locked {}

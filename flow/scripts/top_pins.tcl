@@ -32,5 +32,5 @@ set spine "[um $spine_low]-[um $spine_high]"
 set_io_pin_constraint -region left:$spine -pin_names $west
 set_io_pin_constraint -region right:$spine -pin_names $east
 set_io_pin_constraint -region bottom:* -pin_names $south
-set_io_pin_constraint -region bottom:[um [expr {$channel_west + 100}]]-[um [expr {$channel_east - 100}]] \
+set_io_pin_constraint -region bottom:[um $channel_west]-[um $channel_east] \
   -pin_names {core_clk ring_clk core_rst_n ring_rst_n}

@@ -107,9 +107,10 @@ proc tree_path {leaf} {
 # a tree net's driver, the long wire on M5, and a buffer beside the pin. Of
 # the nets on the way from the nearest leaf to the root, the one that brings
 # the memory closest to the registers' mean arrival less a lead is kept. The
-# lead clocks the memories a little early, which spares hold buffers at
-# their inputs for a little setup on the way in.
-set lead 20.0
+# lead clocks the memories early, which spares hold buffers at their inputs
+# (the memories want 55 ps of hold) for setup on the way in, where the
+# routed bank had 113 ps to spare in r10 with about 60 ps of lead.
+set lead 60.0
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
 set taken {}
@@ -143,6 +144,12 @@ foreach item $::memory_clock_pins {
   set far [odb::dbInst_create $block $buffer_master ${stem}_far]
   set wire [odb::dbNet_create $block ${stem}_wire]
   set pin_net [odb::dbNet_create $block ${stem}_pin]
+
+  # As clock nets, so that the estimates take the tree's wire values. As
+  # signal nets they read 30 ps slower in r10, and hold repair then padded
+  # the memory inputs for a clock that came that much earlier once routed.
+  $wire setSigType CLOCK
+  $pin_net setSigType CLOCK
   [driver_of_inst $far] connect $wire
   [input_of $near] connect $wire
   [driver_of_inst $near] connect $pin_net
@@ -176,6 +183,9 @@ foreach item $::memory_clock_pins {
   utl::info FLW 962 [format "%s/%s from %s, %.1f ps against %.1f ps." \
     $inst_name $pin_name [$net getName] $arrival $target]
 }
+
+# Scan chains along the built tree, before any hold repair
+source $::env(SCAN_RESTITCH_TCL)
 estimate_parasitics -placement
 
 report_clock_skew -digits 1
@@ -200,7 +210,8 @@ foreach line $cases {
   eval $line
 }
 
-# Setup and hold against the tree
+# Setup and hold against the tree, with the tree stage's own hold margin
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_MARGIN)
 repair_timing_helper
 
 # Where setup leaves no room for the hold margin, as on the feed-through
