@@ -33,6 +33,12 @@ help:
 	@echo "make audit-final   barred cells in the final netlists"
 	@echo "make check-floorplan-final  floorplan, layer and scan targets on the routed databases"
 	@echo "make test-own-checks  each own check must fail on a bad input"
+	@echo "make views-mqe_engine  abstract and SS/TT/FF timing views of the routed engine (build/mqe_engine/final)"
+	@echo "make sdc-LEVEL     stand-alone constraints of each mode and corner (build/LEVEL/final/LEVEL_MODE_CORNER.sdc)"
+	@echo "make check-sdc-LEVEL  the stand-alone constraints against the router's written ones"
+	@echo "make test-check-sdc   the constraints check must fail on a wrong and a missing port budget"
+	@echo "make model-ports-mqe_engine  the engine's slow timing view beside its routed database, port by port"
+	@echo "make handoff       every hand-off view of both levels (build/handoff)"
 
 # RTL, package first
 RTL_FILES := rtl/mqe_pkg.sv $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -137,11 +143,14 @@ feed-points:
 # Every level from a clean checkout to GDS, then the whole sign-off of the bank,
 # then of the top, then the project's own checks. Runs outside CI.
 .PHONY: signoff
+# SIGNOFF_FLAGS takes --record or --release for a run that decides
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory backend
-	signoff run signoff/mqe_bank.toml
-	signoff run signoff/mqe_engine.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mqe_bank.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mqe_engine.toml
 	$(MAKE) --no-print-directory own-checks
 
 # Own sign-off checks of the final levels: what the sign-off command leaves out.
@@ -150,7 +159,7 @@ signoff:
 OWN_DIR := $(BUILD)/own-checks
 OWN_JOBS ?= 3
 OWN_TIMEOUT ?= 40m
-OWN_CHECKS := flat-timing port-clocks slvt-share audit-final check-floorplan-final
+OWN_CHECKS := flat-timing port-clocks slvt-share audit-final check-floorplan-final scan-shift-final xcheck-final
 SLVT_MAX_PERCENT := 32
 TIMING_CORNERS := SS FF TT
 CLOCK_CORNERS := SS FF
@@ -216,6 +225,22 @@ audit-final: $(DONT_USE_FILE)
 	@scripts/audit_cells $(DONT_USE_FILE) $(call final_netlist,mqe_bank) $(call final_netlist,mqe_engine) && \
 	  echo "audit-final: met" || { status=$$?; echo "audit-final: MISS"; exit $$status; }
 
+# Scan shift through every chain and the reset X-check, on the final
+# netlists. The chains were stitched again at the clock tree stage, so the
+# trace is held against that stage's report.
+FINAL_SIM = SIM_DIR=$(BUILD)/sim-final \
+  GATE_NETLIST.mqe_bank=$(call final_netlist,mqe_bank) GATE_NETLIST.mqe_engine=$(call final_netlist,mqe_engine) \
+  STITCH_LOG.mqe_bank=$(mqe_bank_WORK)/logs/asap7/mqe_bank/base/4_1_cts.log \
+  STITCH_LOG.mqe_engine=$(mqe_engine_WORK)/logs/asap7/mqe_engine/base/4_1_cts.log
+.PHONY: scan-shift-final xcheck-final
+scan-shift-final:
+	@$(MAKE) --no-print-directory scan-shift $(FINAL_SIM) && echo "scan-shift-final: met" || \
+	  { echo "scan-shift-final: MISS"; exit 1; }
+
+xcheck-final:
+	@$(MAKE) --no-print-directory xcheck $(FINAL_SIM) && echo "xcheck-final: met" || \
+	  { echo "xcheck-final: MISS"; exit 1; }
+
 # Every own check in turn, each with its log and a line in the summary; a
 # check that stops without its verdict counts as a miss
 own-checks:
@@ -229,7 +254,7 @@ own-checks:
 	  echo "$$verdict, $$(( $$(date +%s) - start )) s, $(OWN_DIR)/$$check.log" | tee -a $(OWN_DIR)/summary.txt; \
 	done; \
 	echo >> $(OWN_DIR)/summary.txt; \
-	grep -hE '^(flat_timing|port_clocks) |: SLVT |banned instances|MISS$$' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) \
+	grep -hE '^(flat_timing|port_clocks) |: SLVT |banned instances|^scan shift: all|^control x: no|MISS$$' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) \
 	  >> $(OWN_DIR)/summary.txt; \
 	exit $$status
 
@@ -270,21 +295,22 @@ test-own-checks:
 	  $(MAKE) --no-print-directory $$test || { echo "$$test: the check did not fail as it must"; status=1; }; \
 	done; exit $$status
 
-# Hand-off views of both levels: GDS, DEF, netlist, SPEF and SDC of each, and
-# the bank's abstract and its timing view at each corner
+# Hand-off views of both levels: GDS, DEF, abstract, timing views at each
+# corner, netlist, SPEF and stand-alone constraints of each mode and corner,
+# and the cell audit. The constraints are checked before they are copied.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: backend
+handoff: backend views-mqe_engine sdc-mqe_bank sdc-mqe_engine
+	$(MAKE) --no-print-directory check-sdc-mqe_bank check-sdc-mqe_engine
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for level in mqe_bank mqe_engine; do \
-	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.def $(HANDOFF)/ && \
+	  final=$(BUILD)/$$level/final; results=$(BUILD)/$$level/results/asap7/$$level/base; \
+	  cp $$final/$$level.gds $$final/$$level.def $$final/$$level.lef $(HANDOFF)/ && \
+	  cp $$final/$${level}_slow.lib $$final/$${level}_typical.lib $$final/$${level}_fast.lib $(HANDOFF)/ && \
+	  cp $$final/$${level}_func_*.sdc $$final/$${level}_shift_*.sdc $(HANDOFF)/ && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level.v && \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef && \
-	  cp $$results/6_final.sdc $(HANDOFF)/$$level.sdc || exit 1; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef || exit 1; \
 	done
-	cp $(BUILD)/mqe_bank/final/mqe_bank.lef $(BUILD)/mqe_bank/final/mqe_bank_slow.lib \
-	  $(BUILD)/mqe_bank/final/mqe_bank_typical.lib $(BUILD)/mqe_bank/final/mqe_bank_fast.lib $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
 	scripts/audit_cells $(DONT_USE_FILE) $(HANDOFF)/mqe_bank.v $(HANDOFF)/mqe_engine.v > $(HANDOFF)/audit.txt
 	@ls $(HANDOFF)
