@@ -53,7 +53,7 @@ export TREE_HOLD_MARGIN       = 15
 
 # No repair at global route: its estimates read the clock tree slower than
 # extraction does, and its hold repair pads ends that just meet (491 buffers
-# for 95 ends in r11). The ECO repairs hold on extracted wires and keeps 6 ps
+# for 95 ends in r12). The ECO repairs hold on extracted wires and keeps 6 ps
 # in hand, which flat timing of the engine takes from the bank's own ends.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_HOLD_MARGIN        = 6

@@ -54,10 +54,10 @@ export TREE_HOLD_MARGIN       = 15
 
 # At global route the hold repair pads every end that meets its margin
 # narrowly, at any margin of 0 or more: 1,700 buffers after all ends had met
-# 5 ps in r11, on estimates that read the top's tree 40 to 100 ps slower than
-# extraction does. A margin just under 0 leaves the padding out, and the ECO
+# 5 ps in r12, on estimates that read the top's tree 40 to 100 ps slower than
+# extraction does (r13). A margin just under 0 leaves the padding out, and the ECO
 # then keeps 3 ps in hand on extracted wires. Without this stage's repair
-# (r12) setup missed by 4 ps.
+# (r14) setup missed by 4 ps.
 export HOLD_SLACK_MARGIN      = -0.5
 export ECO_HOLD_MARGIN        = 3
 
