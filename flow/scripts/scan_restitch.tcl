@@ -292,6 +292,12 @@ foreach {clock bits} $restitch_chains {
     set sink [restitch_tail $block "scan_out\[$bit\]"]
     set old [$sink getNet]
     $sink disconnect
+
+    # A net that keeps the port's name once the port has left it is written
+    # under that name, and a netlist then shows the port with two drivers
+    if {$old ne "NULL" && [$old getName] eq "scan_out\[$bit\]"} {
+      $old rename "scan_chain_${bit}_old_end"
+    }
     $sink connect $previous
     if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
