@@ -65,3 +65,27 @@ $(eval $(call synth_level,mqe_engine,mqe_bank,$(BANK_BUDGET_LIB)))
 
 synth: synth-mqe_bank synth-mqe_engine
 .PHONY: synth
+
+# The top's own cells by unit: the top synthesized again with every unit but
+# one left as a black box, so that each run holds one unit and the top's own
+# glue (reset synchronizers and spine registers), which the run with no unit
+# gives alone
+TOP_UNITS := mqe_ingress mqe_fanout mqe_ack_seq mqe_report_merge mqe_ring_node
+UNIT_DIR := $(BUILD)/mqe_engine/units
+.PHONY: synth-units
+synth-units: $(DONT_USE_FILE) $(BANK_BUDGET_LIB)
+	@mkdir -p $(UNIT_DIR)
+	@for unit in glue $(TOP_UNITS); do \
+	  out=$(UNIT_DIR)/$$unit; mkdir -p $$out; \
+	  boxes="mqe_bank"; for other in $(TOP_UNITS); do [ $$other = $$unit ] || boxes="$$boxes $$other"; done; \
+	  $(GATESYN) $(SYNTH_SCRIPT) top=mqe_engine rtl="$(RTL_FILES)" blackboxes="$$boxes" \
+	    sdc=constraints/mqe_engine_func.sdc libs=$(LIBRARY_DIR)/liberty_SS.txt \
+	    macro_libs="$(SRAM_LIBS) $(BANK_BUDGET_LIB)" lefs="$(SYNTH_LEFS)" wire_rc=$(SYNTH_WIRE_RC) \
+	    dont_use=$(DONT_USE_FILE) stage_dont_use="$(SYNTH_STAGE_DONT_USE)" out=$$out \
+	    threads=$(SYNTH_THREADS) > $$out/synth.log 2>&1 || { tail -n 20 $$out/synth.log; exit 1; }; \
+	  scripts/count_cells $(LIBRARY_DIR)/cell_table.tsv $$out/mqe_engine.v > $$out/cell_counts.txt || exit 1; \
+	  echo "$$unit $$(awk '$$1 == "total" {print $$5}' $$out/cell_counts.txt) \
+	    $$(awk '$$1 == "flop" {print $$5}' $$out/cell_counts.txt)"; \
+	done | awk 'BEGIN {print "unit               cells   flops"} \
+	  $$1 == "glue" {glue = $$2; glue_flops = $$3; printf "%-16s %7d %7d\n", "top glue", $$2, $$3; next} \
+	  {printf "%-16s %7d %7d\n", $$1, $$2 - glue, $$3 - glue_flops}' | tee $(UNIT_DIR)/units.txt
