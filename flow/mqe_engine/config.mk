@@ -24,6 +24,7 @@ export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))../scripts/top_outline.tcl
 export FOOTPRINT_TCL       = $(dir $(DESIGN_CONFIG))../scripts/restricted_cells.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))../scripts/top_wire_rc.tcl
 
 # Partitions and keep-out, taps, power grid and scan flops
 export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../scripts/top_macros.tcl
