@@ -21,7 +21,7 @@ LAYOUT_FLOORPLAN_HOOK := tools/floorplan_parts.tcl
 LAYOUT_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
                  2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
                  3_4_place_resized 3_5_place_dp
-HOOKS.1_synth               := PRE_SYNTH_TCL POST_SYNTH_TCL
+HOOKS.1_synth               := PRE_SYNTH_TCL POST_SYNTH_TCL LAYER_PARASITICS_FILE
 HOOKS.2_1_floorplan         := PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS
 HOOKS.2_2_floorplan_macro   := PRE_MACRO_PLACE_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL
 HOOKS.2_3_floorplan_tapcell := PRE_TAPCELL_TCL TAPCELL_TCL POST_TAPCELL_TCL
