@@ -39,6 +39,7 @@ help:
 	@echo "make test-check-sdc   the constraints check must fail on a wrong and a missing port budget"
 	@echo "make model-ports-mqe_engine  the engine's slow timing view beside its routed database, port by port"
 	@echo "make handoff       every hand-off view of both levels (build/handoff)"
+	@echo "make images        pictures of both routed levels in runs/images"
 
 # RTL, package first
 RTL_FILES := rtl/mqe_pkg.sv $(filter-out rtl/mqe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -298,6 +299,14 @@ test-own-checks:
 # Hand-off views of both levels: GDS, DEF, abstract, timing views at each
 # corner, netlist, SPEF and stand-alone constraints of each mode and corner,
 # and the cell audit. The constraints are checked before they are copied.
+# Pictures of both routed levels for the README and runs/, made smaller and
+# reduced to 256 colours from the viewer's pictures of the final DEFs
+IMAGES_DIR := runs/images
+.PHONY: images
+images: final-image-mqe_bank final-image-mqe_engine
+	magick $(BUILD)/mqe_engine/final/mqe_engine.png -resize 1200x -colors 256 $(IMAGES_DIR)/mqe_engine_routed.png
+	magick $(BUILD)/mqe_bank/final/mqe_bank.png -resize 900x -colors 256 $(IMAGES_DIR)/mqe_bank_routed.png
+
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: backend views-mqe_engine sdc-mqe_bank sdc-mqe_engine

@@ -912,7 +912,13 @@ synchronous resets. Chains stay within one clock domain and one level, with at
 most 2,000 flops each. ``scan_mode`` bypasses the reset synchronizers so that
 the test controls the resets directly. The RTL uses plain flops, which become
 scan flops after the floorplan and are stitched by location after global
-placement. ``scan_out`` is tied low in the RTL.
+placement, so that the scan ports can be placed beside the chain ends. Once
+the clock tree stands, and before any hold repair, the chains of each level
+are stitched again through whole leaf clusters of the tree, west to east, each
+chain running north and back south. A link between flops of one leaf driver
+sees no clock derate below that driver, so it needs no hold buffer, while a
+link between leaves saw the derates on up to 200 ps of separate clock path.
+``scan_out`` is tied low in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -996,8 +1002,11 @@ Clocking
 between ``u_bank5`` and ``u_bank6`` and are built as trees from the middle of
 the spine. The top's tree balances the partition clock pins against the
 insertion delay in the partition's timing model. In the bank the macros' clock
-pins hang on the same tree as the registers, so that their clock arrives with
-the registers' clock and the hold buffers at the macro inputs stay few. Port
+pins hang on the same tree as the registers, each through a driver beside a
+tree net and one beside its pin, placed to reach the macro 60 ps before the
+registers' mean arrival at SS. The macros want 55 ps of hold on their inputs
+and their inputs' paths have over 100 ps of setup slack, so the lead spares
+the hold buffers there. Port
 registers on both sides of a partition boundary are checked for skew.
 
 The two clocks are asynchronous. The only crossings are the commit (valid and
@@ -1220,6 +1229,103 @@ buffers an input, that is up to about 6,260 cells, which count in the bank's
 24,000. Synthesis should therefore aim at about 17,700 cells a bank. Counted
 outside, they would have placed a bank near 30,000 cells and the engine near
 261,000 against 211,000 (8 x 24,000 + 19,000).
+
+Placed size
+-----------
+
+The routed levels of run r17 hold the cells below, without taps, fill and
+macros. Each kind is counted from the final database by
+``make cell-kinds-LEVEL``, which also tells the stage that added each cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Kind
+     - Bank
+     - Top
+     - Added by
+   * - Logic, with gates remapped by repair
+     - 13,863
+     - 16,640
+     - synthesis, placement
+   * - Flops
+     - 5,721
+     - 7,340
+     - synthesis
+   * - Clock gates
+     - 18
+     - 102
+     - synthesis
+   * - Clock buffers, memory clock drivers
+     - 412
+     - 544
+     - clock tree
+   * - Hold buffers
+     - 940
+     - 2,077
+     - clock tree, global route, ECO
+   * - Timing repair buffers
+     - 1,855
+     - 6,081
+     - placement, clock tree
+   * - Repeaters for slew and load
+     - 16
+     - 143
+     - placement, global route, ECO
+   * - Port buffers
+     - 440
+     - 610
+     - placement, global route
+   * - Tie cells
+     - 68
+     - 4
+     - synthesis
+   * - Total
+     - 23,333
+     - 33,541
+     -
+
+The engine therefore places 8 x 23,333 + 33,541 = 220,205 cells against the
+plan's 211,000 (8 x 24,000 + 19,000). The bank lies 667 cells under its
+estimate. The excess is the top's. Its own logic synthesizes to 24,235 cells
+against the 19,000 planned, and placement adds 6,061 timing repair buffers, 5,907 of
+them in the spine and the rest in the channels. The top's cells by unit at synthesis, each
+unit synthesized with the other units as black boxes (``make synth-units``),
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``u_ingress``
+     - 3,526
+     - 1,377
+   * - ``u_fanout``
+     - 7,350
+     - 2,288
+   * - ``u_ack_seq``
+     - 8,024
+     - 1,979
+   * - ``u_report_merge``
+     - 2,932
+     - 788
+   * - ``u_ring_node``
+     - 2,083
+     - 878
+   * - Reset synchronizers and spine registers
+     - 97
+     - 30
+
+The fan-out's sixteen queue entries of a 128-bit series entry and the window's
+32 acknowledgment slots with their result notes are flops that the plan's
+19,000 did not count in full. The planned size is therefore corrected to about
+23,300 placed cells a bank and 33,500 at the top, 220,000 for the engine, with
+``BOOK_LEVELS`` at 4. Nothing is padded and no function is cut to reach a
+size.
 
 Scan chains
 -----------

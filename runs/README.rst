@@ -152,8 +152,88 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 45,650
      - 323,878 um2 die, IR 0.91%
+   * - r10
+     - 5e25c90 and working tree
+     - mqe_bank
+     - routed, ECO, GDS, scan chains stitched along the tree
+     - +0.021 (flow)
+     - 0
+     - -0.008 (flow, the feed-through)
+     - not kept
+     - not run
+     - 23,905
+     - 1,515 hold buffers
+   * - r11
+     - 5e25c90 and working tree
+     - both
+     - routed, ECO, GDS
+     - bank +0.010, top +0.089 (flow)
+     - 0
+     - not kept
+     - not kept
+     - not run
+     - 23,844 and 36,810
+     - 1,444 and 4,898 hold buffers
+   * - r12
+     - 5e25c90 and working tree
+     - both
+     - routed; bank slack, electrical, corners of sign-off
+     - bank +0.034, top +0.095 (flow)
+     - 0
+     - bank +0.014
+     - not kept
+     - not run
+     - 23,557 and 36,894
+     - 1,160 and 4,820 hold buffers
+   * - r13
+     - 5e25c90 and working tree
+     - mqe_engine
+     - routed; slack, electrical, corners of sign-off, flat timing
+     - +0.050
+     - 0
+     - +0.0095
+     - 4 edges
+     - not run
+     - 35,332
+     - 3,261 hold buffers
+   * - r14
+     - 5e25c90 and working tree
+     - both
+     - routed; bank slack, electrical, corners of sign-off
+     - bank +0.027, top -0.004 (flow)
+     - top -0.008 (flow)
+     - bank +0.015
+     - not read
+     - not run
+     - 23,333 and 35,806
+     - 940 and 3,643 hold buffers
+   * - r15
+     - 3bdb0d0
+     - both
+     - whole sign-off from a clean clone; bank SIGNOFF PASS, top failed structure and was stopped in DRC
+     - bank +0.027; top passed, +0.065 in the flow
+     - 0
+     - bank +0.015; top passed, +0.012 in the flow
+     - none
+     - bank 0 judged; top not finished
+     - 23,333 and 35,861
+     - top 3,666 hold buffers
+   * - r16
+     - 068cb7d and working tree
+     - mqe_engine
+     - routed; slack, electrical, corners, structure of sign-off, flat timing
+     - +0.111
+     - 0
+     - +0.006
+     - not read
+     - not run
+     - 33,541
+     - 2,077 hold buffers
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
 ``r06_top_grid.rst``, ``r07_engine_signoff.rst``, ``r08_bank_signoff.rst``,
-``r09_engine_signoff.rst``.
+``r09_engine_signoff.rst``, ``r10_scan_restitch.rst``,
+``r11_noise_and_memory_clocks.rst``, ``r12_memory_lead.rst``,
+``r13_top_route_margin.rst``, ``r14_no_route_repair.rst``,
+``r15_first_record.rst``, ``r16_top_wire_values.rst``.
