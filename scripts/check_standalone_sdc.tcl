@@ -17,7 +17,6 @@ proc stop {message} {
 set corner [setting VIEW_CORNER]
 set reference_file [setting REFERENCE_SDC]
 set standalone_file [setting STANDALONE_SDC]
-set tolerance [setting TOLERANCE]
 set spread [setting SPREAD]
 foreach file [list $reference_file $standalone_file] {
   if {![file readable $file]} {
@@ -81,6 +80,7 @@ proc read_constraints {file} {
     }
     set offsets {max 0 min 0}
     if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $options -> pin]} {
+      dict set ::flow_references $clock $pin
       if {$direction eq "input"} {
         set offsets [list max [arrival $pin max] min [arrival $pin min]]
       } else {
@@ -109,7 +109,26 @@ proc read_constraints {file} {
   return [list $delays $others]
 }
 
+set flow_references {}
 lassign [read_constraints $reference_file] reference_delays reference_others
+
+# The stand-alone file names in its head the register that each clock's
+# budgets count from, with its arrivals
+proc clock_of {pin} {
+  with_output_to_variable text {report_arrival -digits 4 [get_pins $pin]}
+  if {![regexp {\((\S+) \^\) r } $text -> clock]} {
+    stop "no clock reaches the reference pin $pin"
+  }
+  return $clock
+}
+set standalone_references {}
+set channel [open $standalone_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^# budgets from (\S+), reached at ([-0-9.]+) \(early\) and ([-0-9.]+) \(late\)} $line -> pin early late]} {
+    dict set standalone_references [clock_of $pin] [list $pin $early $late]
+  }
+}
+close $channel
 lassign [read_constraints $standalone_file] standalone_delays standalone_others
 set channel [open $standalone_file]
 set references [regexp -all -- {-reference_pin} [read $channel]]
@@ -122,7 +141,21 @@ if {![dict size $reference_delays] || ![dict size $standalone_delays]} {
 # different reference registers, every port of a clock, direction and side is
 # moved by the same amount, the difference of the registers' arrivals. Each
 # port must lie within SPREAD of its group's median, and the median within
-# TOLERANCE of zero.
+# SPREAD of that difference.
+proc expected_move {clock direction side} {
+  if {![dict exists $::flow_references $clock]} {
+    return 0.0
+  }
+  if {![dict exists $::standalone_references $clock]} {
+    stop "the stand-alone file names no reference register for $clock"
+  }
+  set flow_pin [dict get $::flow_references $clock]
+  lassign [dict get $::standalone_references $clock] pin early late
+  if {$direction eq "input"} {
+    return [expr {$side eq "max" ? $late - [arrival $flow_pin max] : $early - [arrival $flow_pin min]}]
+  }
+  return [expr {$side eq "max" ? [arrival $flow_pin min] - $early : [arrival $flow_pin max] - $late}]
+}
 set misses {}
 if {$references} {
   lappend misses "[file tail $standalone_file] still names $references reference pins"
@@ -156,11 +189,14 @@ dict for {group entries} $groups {
         [expr {$difference - $median}]]
     }
   }
-  if {abs($median) > $tolerance} {
-    lappend misses [format "%s delays moved by %.1f ps" [join $group] $median]
+  lassign $group clock direction side
+  set expected [expected_move $clock $direction $side]
+  if {abs($median - $expected) > $spread} {
+    lappend misses [format "%s delays moved by %.2f ps, where the reference registers differ by %.2f ps" \
+      [join $group] $median $expected]
   }
-  lappend summary [format "  %-32s %+7.1f ps, ports within %.2f ps of it (%d delays)" "[join $group] moved" $median $widest \
-    [llength $entries]]
+  lappend summary [format "  %-32s %+7.2f ps against %+7.2f ps, ports within %.2f ps of it (%d delays)" \
+    "[join $group] moved" $median $expected $widest [llength $entries]]
 }
 foreach {own other name} [list $reference_others $standalone_others $reference_file \
                                $standalone_others $reference_others $standalone_file] {
@@ -172,7 +208,12 @@ foreach {own other name} [list $reference_others $standalone_others $reference_f
 }
 
 puts "[file tail $standalone_file] against [file tail $reference_file], $corner corner"
-puts "  tolerance $tolerance ps on a group's move, $spread ps between its ports"
+dict for {clock pin} $flow_references {
+  if {[dict exists $standalone_references $clock]} {
+    puts "  $clock: [lindex [dict get $standalone_references $clock] 0] here, $pin in [file tail $reference_file]"
+  }
+}
+puts "  $spread ps allowed between a group's ports, and between its move and the reference registers' difference"
 puts [join $summary \n]
 puts [format "  %-32s %d" "other commands" [dict size $reference_others]]
 puts [format "  %-32s %d" "misses" [llength $misses]]
