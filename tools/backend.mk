@@ -166,10 +166,10 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
 # The flow's file keeps the reference register picked when the tree was built,
-# and each corner here picks its own on the routed tree, which moves every
-# budget of a clock alike: 8.3 ps was seen at the bank. Between ports of one
-# clock only rounding may differ.
-SDC_TOLERANCE := 10
+# and each corner here picks its own on the routed tree. That moves every
+# budget of a clock, direction and side by the difference of the two
+# registers' arrivals, which the check works out; the moves and the ports of
+# a group must agree within SDC_SPREAD.
 SDC_SPREAD    := 0.1
 
 # Per level: $(1) is the level. A session times one corner, with typical
@@ -195,8 +195,7 @@ check-sdc-$(1):
 	  name=$(1)_$$$${mode}_$$$$corner; report=$$($(1)_REPORT)/sdc/$$$$name.check.txt; \
 	  reference=$$($(1)_REPORT)/sdc/$$$$name.written.sdc; \
 	  if [ $$$$mode = func ]; then reference=$$($(1)_RESULTS)/6_final.sdc; fi; \
-	  export VIEW_CORNER=$$$$corner REFERENCE_SDC=$$$$reference STANDALONE_SDC=$$($(1)_FINAL)/$$$$name.sdc \
-	    TOLERANCE=$(SDC_TOLERANCE) SPREAD=$(SDC_SPREAD); \
+	  export VIEW_CORNER=$$$$corner REFERENCE_SDC=$$$$reference STANDALONE_SDC=$$($(1)_FINAL)/$$$$name.sdc SPREAD=$(SDC_SPREAD); \
 	  $$($(1)_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $$$$report 2>&1 || status=1; \
 	  grep -E ' against |^  |^check_standalone_sdc|^Error' $$$$report || tail -n 5 $$$$report; \
 	done; done; \
@@ -205,14 +204,14 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
 
-# The check must fail on an engine file with one budget 100 ps off and one
-# left out, and name both
+# The check must fail on an engine file with one budget 100 ps off, one left
+# out and one clock's output budgets moved together, and name all three
 TEST_SDC_DIR := $(BUILD)/tests/sdc
 .PHONY: test-check-sdc
 test-check-sdc:
 	@mkdir -p $(TEST_SDC_DIR)
 	@tclsh tests/cases/wrong_port_budget.tcl $(mqe_engine_FINAL)/mqe_engine_func_slow.sdc $(TEST_SDC_DIR)/wrong_port_budget.sdc
-	@export VIEW_CORNER=slow REFERENCE_SDC=$(mqe_engine_RESULTS)/6_final.sdc TOLERANCE=$(SDC_TOLERANCE) SPREAD=$(SDC_SPREAD) \
+	@export VIEW_CORNER=slow REFERENCE_SDC=$(mqe_engine_RESULTS)/6_final.sdc SPREAD=$(SDC_SPREAD) \
 	  STANDALONE_SDC=$(CURDIR)/$(TEST_SDC_DIR)/wrong_port_budget.sdc; \
 	  $(mqe_engine_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $(TEST_SDC_DIR)/wrong_port_budget.txt 2>&1; \
 	  echo $$? > $(TEST_SDC_DIR)/wrong_port_budget.status
@@ -223,7 +222,9 @@ test-check-sdc:
 	  { echo "the SDC check did not name in_valid's setup delay"; exit 1; }
 	@grep -q '^  MISS ack_ready input core_clk rise min rise is constrained in 6_final.sdc alone' \
 	  $(TEST_SDC_DIR)/wrong_port_budget.txt || { echo "the SDC check did not name ack_ready's missing hold delay"; exit 1; }
-	@echo "the SDC check failed on both planted budgets, as it must"
+	@grep -q '^  MISS ring_clk output max delays moved by' $(TEST_SDC_DIR)/wrong_port_budget.txt || \
+	  { echo "the SDC check did not find the ring outputs' budgets moved"; exit 1; }
+	@echo "the SDC check failed on the three planted budgets, as it must"
 
 # The engine's timing model beside its routed database at the slow corner:
 # setup and hold of a few inputs of each interface, clock to output of a few
