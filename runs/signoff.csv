@@ -4,30 +4,30 @@ mqe_bank,bench_bank_series_per_kcycle,499
 mqe_bank,bench_series_spacing_cycles,4
 mqe_bank,bench_workload_end_ns,17532
 mqe_bank,bench_workload_start_ns,428
-mqe_bank,cell_area_um2,3913.86
+mqe_bank,cell_area_um2,3635.9
 mqe_bank,core_area_um2,29757.8
 mqe_bank,die_area_um2,30528.1
 mqe_bank,excepted_endpoints,140
 mqe_bank,exceptions,10
-mqe_bank,hold_slack_ns,0.014119
+mqe_bank,hold_slack_ns,0.014747
 mqe_bank,max_delays_ns,11.111
 mqe_bank,period_ns,1.111
-mqe_bank,power_mw,55.165
-mqe_bank,setup_slack_ns,0.052839
+mqe_bank,power_mw,55.1084
+mqe_bank,setup_slack_ns,0.026838
 mqe_bank,synth_cells,19703
 mqe_bank,timed_endpoints,25766
-mqe_bank,wire_length_um,311650
+mqe_bank,wire_length_um,322076
 mqe_engine,bench_engine_series_per_kcycle,1939
-mqe_engine,cell_area_um2,6088.51
+mqe_engine,cell_area_um2,5105.32
 mqe_engine,core_area_um2,318468
 mqe_engine,die_area_um2,323879
 mqe_engine,excepted_endpoints,1056
 mqe_engine,exceptions,15
-mqe_engine,hold_slack_ns,0.010333
+mqe_engine,hold_slack_ns,0.005993
 mqe_engine,max_delays_ns,11.111
 mqe_engine,period_ns,1.111
-mqe_engine,power_mw,447.879
-mqe_engine,setup_slack_ns,0.097338
+mqe_engine,power_mw,446.794
+mqe_engine,setup_slack_ns,0.111338
 mqe_engine,synth_cells,24235
 mqe_engine,timed_endpoints,33426
-mqe_engine,wire_length_um,889019
+mqe_engine,wire_length_um,865764
