@@ -32,5 +32,8 @@ set spine "[um $spine_low]-[um $spine_high]"
 set_io_pin_constraint -region left:$spine -pin_names $west
 set_io_pin_constraint -region right:$spine -pin_names $east
 set_io_pin_constraint -region bottom:* -pin_names $south
-set_io_pin_constraint -region bottom:[um $channel_west]-[um $channel_east] \
+# The placer may set a pin's middle on the region's edge, so the region
+# keeps a micron inside each side of the channel
+set inset [$block getDbUnitsPerMicron]
+set_io_pin_constraint -region bottom:[um [expr {$channel_west + $inset}]]-[um [expr {$channel_east - $inset}]] \
   -pin_names {core_clk ring_clk core_rst_n ring_rst_n}
