@@ -18,16 +18,16 @@ mqe_bank,synth_cells,19703
 mqe_bank,timed_endpoints,25766
 mqe_bank,wire_length_um,322076
 mqe_engine,bench_engine_series_per_kcycle,1939
-mqe_engine,cell_area_um2,5105.32
+mqe_engine,cell_area_um2,5204.51
 mqe_engine,core_area_um2,318468
 mqe_engine,die_area_um2,323879
 mqe_engine,excepted_endpoints,1056
 mqe_engine,exceptions,15
-mqe_engine,hold_slack_ns,0.005993
+mqe_engine,hold_slack_ns,0.012262
 mqe_engine,max_delays_ns,11.111
 mqe_engine,period_ns,1.111
-mqe_engine,power_mw,446.794
-mqe_engine,setup_slack_ns,0.111338
+mqe_engine,power_mw,446.905
+mqe_engine,setup_slack_ns,0.111446
 mqe_engine,synth_cells,24235
 mqe_engine,timed_endpoints,33426
-mqe_engine,wire_length_um,865764
+mqe_engine,wire_length_um,871070
