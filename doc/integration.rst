@@ -75,10 +75,8 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The restricted cell list binds synthesis, repair, clock tree and
 ECO at both levels, and a chip-level ECO inside the engine must use it too.
 
-The figures below come from the run of 2026-12-20, commit 5e25c90, with
-uncommitted changes in the working tree, on the routed levels that signed off
-in runs r08 and r09. That run's audit found 0 banned instances among 26,633
-in the bank and 45,658 in the engine.
+The figures below come from the release run r20, commit 214f730. Its audit
+found 0 banned instances among 23,343 in the bank and 34,193 in the engine.
 
 Engine abstract
 ---------------
@@ -121,32 +119,31 @@ Each Liberty file is written in a session with its corner alone. With several
 corners loaded, the fast view gets the slow clock-to-output, which hides hold
 misses at the chip. The constraints are the flow's functional ones less the
 ``set_driving_cell`` lines. A driver on ``core_clk`` would be counted into
-every arc (41 ps of latency at SS at one port register), while the chip's own
-clock driver is applied to the model's tables.
+every arc, while the chip's own clock driver is applied to the model's tables.
 
 The model counts every figure from the clock edge at the clock port, so clock
-latency is folded into the arcs. ``core_clk`` reaches the registers 417 to
-589 ps after the port at SS, which makes setup at the inputs negative and hold
-large. The same spread is in the model as the clock's tree path, for the
+latency is folded into the arcs. In the slow model, ``core_clk`` reaches the
+registers 448 to 608 ps after the port (rising edge, ideal slew at the port),
+which makes setup at the ``core_clk`` inputs negative and hold large. The
+model holds this spread as the clock's minimum and maximum tree path, for the
 chip's tree builder to balance against.
 
 The model's setup and hold already hold the 5% derate of the engine's own
 clock and data paths. Its clock-to-output arcs do not, and take the timer's
-cell derate. Timed without any derate, the model and the routed database both
-give 927 ps from ``core_clk`` to ``in_ready``, and 974 ps and 973 ps with the
-derate. The setup of ``in_valid`` stays at -127.6 ps in the model either way,
-while the database gives -161.3 ps without the derate and -127.5 ps with it.
-The chip must therefore time the engine with the same 5% cell derate and no
-check derate on it.
+cell derate. Timed without the derate, the database's setup and hold at the
+inputs would change while the model's stay as they are. The chip must
+therefore time the engine with the same 5% cell derate and no check derate on
+it. The comparison below is timed that way.
 
 What the model leaves out:
 
 - The engine's register to register paths, of which it keeps a minimum
-  period of ``core_clk`` (989 ps at SS, 685 ps at TT, 538 ps at FF).
+  period of ``core_clk`` (1,001 ps at SS, 691 ps at TT, 543 ps at FF) and of
+  ``ring_clk`` (1,248 ps, 856 ps and 638 ps).
 - Scan shift, since it is written from the functional constraints. Shift is
   timed flat with the shift constraints below.
 - Hold on ``core_rst_n`` and ``ring_rst_n``, which the constraints declare
-  false. Each reset keeps a setup arc against its clock (18 ps for
+  false. Each reset keeps a setup arc against its clock (-53.3 ps for
   ``core_rst_n`` at SS), where the engine's constraints bound the reset path
   to one period without clock latency.
 - The exceptions between ``core_clk`` and ``ring_clk``, which the writer
@@ -173,68 +170,68 @@ at the port (ps):
    * - ``in_valid``
      - core
      - setup, hold
-     - -127.6, 379.8
-     - -127.5, 379.8
+     - -195.2, 439.6
+     - -195.2, 439.6
    * - ``in_data[255]``
      - core
      - setup, hold
-     - -183.8, 363.9
-     - -183.8, 363.9
+     - -267.1, 441.0
+     - -267.1, 441.0
    * - ``in_ready``
      - core
      - clock to output, late and early
-     - 973.8, 728.8
-     - 973.1, 729.2
+     - 998.1, 796.6
+     - 997.1, 797.2
    * - ``ack_data[95]``
      - core
      - clock to output
-     - 888.4, 766.6
-     - 887.9, 767.1
+     - 969.9, 822.7
+     - 968.2, 822.7
    * - ``ack_ready``
      - core
      - setup, hold
-     - -162.0, 443.0
-     - -162.0, 443.0
+     - -190.0, 448.6
+     - -190.0, 448.6
    * - ``rpt_data[127]``
      - core
      - clock to output
-     - 983.1, 828.8
-     - 982.5, 829.4
+     - 933.5, 794.8
+     - 932.7, 794.9
    * - ``rpt_ready``
      - core
      - setup, hold
-     - -148.3, 450.7
-     - -148.3, 450.7
+     - -174.5, 466.7
+     - -174.5, 466.7
    * - ``ring_in_data[0]``
      - ring
      - setup, hold
-     - 72.6, 135.9
-     - 72.6, 135.9
+     - 25.8, 193.8
+     - 25.8, 193.8
    * - ``ring_out_data[0]``
      - ring
      - clock to output
-     - 1072.3, 895.0
-     - 1071.9, 895.3
+     - 634.1, 539.8
+     - 633.9, 540.1
    * - ``scan_in[0]``
      - core
      - setup, hold
-     - -269.0, 421.4
-     - -269.0, 421.3
+     - -277.6, 420.4
+     - -277.6, 420.4
    * - ``scan_out[5]``
      - ring
      - clock to output
-     - 916.3, 789.2
-     - 915.7, 789.7
+     - 874.9, 754.8
+     - 874.1, 755.3
    * - ``core_rst_n``
      - core
      - setup, hold
-     - 18.2, none
-     - 18.2, 394.8
+     - -53.3, none
+     - -53.3, 382.5
 
-Where both have a figure they agree within 0.8 ps, which is the interpolation
-in the model's tables. The full list of 23 ports is in
-``build/mqe_engine/backend/model_ports/comparison.txt``. Timed once by hand
-in OpenSTA 3.1, the model gave the same figures within 0.1 ps.
+Where both have a figure they agree within 1.7 ps. Every difference above
+0.1 ps is in a clock-to-output arc, which the model interpolates from its
+tables. The full
+list of 23 ports is in ``build/mqe_engine/backend/model_ports/comparison.txt``.
 
 Stand-alone constraints
 -----------------------
@@ -243,7 +240,7 @@ The constraints in ``constraints/`` count each port budget from the mean clock
 arrival at the level's registers. They take it from the sign-off helper, which
 names the register nearest the mean as a reference pin on the built tree. A
 timer that sees the engine as a block has no such pin, and the arrival differs
-by corner (552 ps early at SS and 307 ps at FF for ``core_clk``), so one file
+by corner (571 ps early at SS and 322 ps at FF for ``core_clk``), so one file
 can't hold it for all corners. We write one file a mode and corner instead,
 with every port delay counted from the ideal clock edge and the reference
 register's arrival at that corner added in.
@@ -265,36 +262,34 @@ the reference registers and their arrivals:
      - ``ring_clk``, early and late (ps)
    * - ``mqe_engine``
      - slow
-     - 552.2, 638.9
-     - 404.3, 472.8
+     - 571.4, 660.4
+     - 398.8, 465.1
    * - ``mqe_engine``
      - typical
-     - 395.5, 459.4
-     - 300.3, 351.1
+     - 413.1, 476.2
+     - 293.1, 341.3
    * - ``mqe_engine``
      - fast
-     - 307.2, 356.9
-     - 238.0, 281.0
+     - 322.0, 369.9
+     - 231.2, 269.2
    * - ``mqe_bank``
      - slow
-     - 267.8, 318.6
-     - 75.4, 89.2
+     - 268.5, 319.0
+     - 75.6, 89.4
    * - ``mqe_bank``
      - typical
-     - 192.0, 226.9
-     - 54.5, 64.2
+     - 192.4, 227.1
+     - 54.6, 64.4
    * - ``mqe_bank``
      - fast
-     - 148.6, 175.7
-     - 42.6, 50.1
+     - 149.2, 175.4
+     - 42.7, 50.2
 
 Inputs are timed exactly as at sign-off. At an output the timer also gives back
 the clock path that the launching register shares with the reference register,
-which no plain number can hold, so outputs are stricter here by up to the
-reference register's spread between early and late (19 to 68 ps at SS on the
-engine). We timed every engine port at SS once with each form. The inputs'
-slacks were equal, and the least output slack with the plain file was 64 ps
-for setup (``rpt_data``) and 104 ps for hold (``ack_data``).
+which no plain number can hold. Outputs are therefore stricter here, by at most
+the reference register's spread between its early and late arrival in the
+table above.
 
 ``make check-sdc-LEVEL`` holds each file against the constraints that the
 router wrote with reference pins. The functional files are held against the
@@ -302,45 +297,83 @@ flow's own ``6_final.sdc``. No flow file exists for shift, so those are held
 against the router's write of the shift constraints in the same session, which
 tests only the rewriting. Both files must constrain the same ports on the same
 clocks, and every other command must be equal, apart from the library named by
-a driving cell. The flow's file keeps the reference register picked when the
-tree was built, while each corner here picks its own, and that moves every
-delay of one clock, direction and side by the same amount. The check allows
-10 ps for that move and 0.1 ps between the ports of one group.
+a driving cell.
+
+The flow's file keeps the reference register picked when the tree was built,
+while each corner here picks its own. The check therefore takes each clock's
+reference register in both files and works out the difference of their
+arrivals at the corner. The delays fall into groups by clock, direction and
+side (setup or hold), and every group must move by exactly that difference
+within 0.1 ps. The ports of a group must agree with each other within 0.1 ps.
+The largest move of a group in each file, with the difference it matched, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 10 12 30 16 16
 
    * - Level
      - Mode
-     - Slow
-     - Typical
-     - Fast
+     - Corner
+     - Group
+     - Move (ps)
+     - Difference (ps)
    * - ``mqe_engine``
      - ``func``
-     - 3.7 ps
-     - 4.5 ps
-     - 3.7 ps
+     - slow
+     - ``core_clk`` input setup
+     - +8.97
+     - +8.97
+   * - ``mqe_engine``
+     - ``func``
+     - typical
+     - ``core_clk`` input setup
+     - +6.03
+     - +6.03
+   * - ``mqe_engine``
+     - ``func``
+     - fast
+     - ``core_clk`` input setup
+     - +3.72
+     - +3.72
    * - ``mqe_bank``
      - ``func``
-     - 8.3 ps
-     - 6.4 ps
-     - 4.8 ps
+     - slow
+     - ``core_clk`` input setup
+     - +4.52
+     - +4.52
+   * - ``mqe_bank``
+     - ``func``
+     - typical
+     - ``core_clk`` input setup
+     - +3.16
+     - +3.16
+   * - ``mqe_bank``
+     - ``func``
+     - fast
+     - ``core_clk`` input setup
+     - +1.81
+     - +1.81
    * - both
      - ``shift``
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - all three
+     - all
+     - 0.00
+     - 0.00
 
-The table gives the largest move of a group, and every port lay within
-0.01 ps of its group. ``make test-check-sdc`` adds 100 ps to ``in_valid``'s
-setup delay in the engine's slow functional file and drops ``ack_ready``'s hold
-delay, and the check must fail on both::
+The output groups move by the same amounts with the sign turned, output setup
+against input hold and output hold against input setup. Every port lay within
+0.00 ps of its group, and no file missed.
+
+``make test-check-sdc`` plants three faults in the engine's slow functional
+file. It adds 100 ps to ``in_valid``'s setup delay, drops ``ack_ready``'s hold
+delay and takes 5 ps off every ``ring_clk`` output setup delay. The check must
+fail on all three::
 
   MISS ack_ready input core_clk rise min rise is constrained in 6_final.sdc alone
   MISS ack_ready input core_clk rise min fall is constrained in 6_final.sdc alone
-  MISS in_valid input core_clk rise max rise is 1188.9 ps, and 1085.5 ps in 6_final.sdc, 100.0 ps off the other ports' move
-  MISS in_valid input core_clk rise max fall is 1188.9 ps, and 1085.5 ps in 6_final.sdc, 100.0 ps off the other ports' move
+  MISS in_valid input core_clk rise max rise is 1210.4 ps, and 1101.4 ps in 6_final.sdc, 100.0 ps off the other ports' move
+  MISS in_valid input core_clk rise max fall is 1210.4 ps, and 1101.4 ps in 6_final.sdc, 100.0 ps off the other ports' move
+  MISS ring_clk output max delays moved by -5.09 ps, where the reference registers differ by -0.09 ps
   check_standalone_sdc: MISS
 
 
@@ -348,7 +381,8 @@ Outline and pins
 ================
 
 The engine is a rectangle of 817.776 x 396.048 um (2.06:1) with banks of
-195.86 x 155.86 um, from the partition's 52% starting utilization (run r03). Signals route on M1 to M7, and M8 and M9 carry power only.
+195.864 x 155.864 um, from the partition's 52% starting utilization (run r03).
+Signals route on M1 to M7, and M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +404,79 @@ The engine is a rectangle of 817.776 x 396.048 um (2.06:1) with banks of
        ``core_rst_n``, ``ring_rst_n``
 
 The west edge faces the message decoder and the east edge the order sequencer.
-Clocks and resets enter through the channel between ``u_bank5`` and
-``u_bank6``, near the middle of the south edge.
+Clocks and resets enter on M7 through the channel between ``u_bank5`` and
+``u_bank6``, near the middle of the south edge. Their placement points in the
+routed DEF are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pin
+     - x
+     - y
+   * - ``core_rst_n``
+     - 404.880
+     - 0.034
+   * - ``ring_rst_n``
+     - 405.008
+     - 0.034
+   * - ``ring_clk``
+     - 405.136
+     - 0.034
+   * - ``core_clk``
+     - 405.264
+     - 0.034
+
+``u_bank0`` to ``u_bank3`` form the north row and ``u_bank4`` to ``u_bank7``
+the south row, west to east. The north banks are placed R0 and the south banks
+MX (``N`` and ``FS`` in the DEF), so every bank's port edge faces the spine.
+The banks' placement points in the DEF, which are the lower-left corners of
+the placed outlines, are (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Instance
+     - Orientation
+     - x
+     - y
+   * - ``u_bank0``
+     - R0
+     - 2.160
+     - 237.796
+   * - ``u_bank1``
+     - R0
+     - 207.984
+     - 237.796
+   * - ``u_bank2``
+     - R0
+     - 413.856
+     - 237.796
+   * - ``u_bank3``
+     - R0
+     - 619.728
+     - 237.796
+   * - ``u_bank4``
+     - MX
+     - 2.160
+     - 2.160
+   * - ``u_bank5``
+     - MX
+     - 207.984
+     - 2.160
+   * - ``u_bank6``
+     - MX
+     - 413.856
+     - 2.160
+   * - ``u_bank7``
+     - MX
+     - 619.728
+     - 2.160
+
+The banks of a row stand 9.96 to 10.01 um apart, and the spine between the
+rows is 79.77 um high.
 
 The chip's process and voltage monitor sits inside the engine's outline, in
 the spine between the middle and the east edge. The engine keeps a 30 x 30 um
@@ -466,7 +571,7 @@ confirm this bump map. M8 and M9 are 1.8 um straps at 6 um pitch a rail, and
 the banks get M7 straps every 2.4 um a rail that land on their M6 pins. Inside
 each bank the power pins are on M6 and the grid uses M5 and M6 straps. The
 drop measured at the top is 0.85% on VDD and 0.91% on VSS, with each bank
-drawing the 55.2 mW of its own sign-off run.
+drawing the 55.1 mW of its own sign-off run.
 
 The 3% static IR drop of the engine is shared as 2% at the top and 1% in each
 bank (12.6 mV and 6.3 mV at 0.63 V). The chip's own drop up to the bumps is
@@ -479,11 +584,93 @@ engine testbench.
 Scan
 ====
 
-The engine has 54 scan chains on ``scan_in`` and ``scan_out``, six of its own
-(five on ``core_clk``, one on ``ring_clk``) and six per bank, none longer than
-2,000 flops. Shift runs at 100 MHz with ``scan_mode`` and ``scan_en`` high.
-``scan_mode`` bypasses the reset synchronizers, so the resets are controlled
-from their ports during test. A full shift takes at most 2,000 cycles, 20 us.
+The engine has 54 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 5
+hold the top's own flops, and chains 6 to 53 pass through the banks, six a
+bank. Bank ``b``'s chain ``k`` is on ``scan_in[6+6b+k]`` and
+``scan_out[6+6b+k]``, so ``u_bank0`` takes chains 6 to 11 and ``u_bank7``
+chains 48 to 53. Every chain stays in one clock domain, and none may be longer
+than 2,000 flops. The chains are stitched again along the clock tree once it
+is built (see the specification), so the order of the flops in a chain must
+be read from the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 22 28
+
+   * - Level
+     - Chain
+     - Flops
+     - Clock
+     - Inverted at ``scan_out``
+   * - ``mqe_engine`` own
+     - 0
+     - 1,348
+     - ``core_clk``
+     - no
+   * - ``mqe_engine`` own
+     - 1
+     - 1,329
+     - ``core_clk``
+     - yes
+   * - ``mqe_engine`` own
+     - 2
+     - 1,340
+     - ``core_clk``
+     - no
+   * - ``mqe_engine`` own
+     - 3
+     - 1,367
+     - ``core_clk``
+     - yes
+   * - ``mqe_engine`` own
+     - 4
+     - 1,324
+     - ``core_clk``
+     - no
+   * - ``mqe_engine`` own
+     - 5
+     - 628
+     - ``ring_clk``
+     - no
+   * - ``mqe_bank``
+     - 0
+     - 1,108
+     - ``core_clk``
+     - no
+   * - ``mqe_bank``
+     - 1
+     - 1,115
+     - ``core_clk``
+     - yes
+   * - ``mqe_bank``
+     - 2
+     - 1,130
+     - ``core_clk``
+     - no
+   * - ``mqe_bank``
+     - 3
+     - 1,123
+     - ``core_clk``
+     - yes
+   * - ``mqe_bank``
+     - 4
+     - 1,126
+     - ``core_clk``
+     - no
+   * - ``mqe_bank``
+     - 5
+     - 119
+     - ``ring_clk``
+     - yes
+
+An inverted chain gives out the complement of what was shifted in, because it
+passes an odd number of inverting links. The engine's own chains hold 7,336
+flops and each bank's 5,721. Shift runs at 100 MHz with ``scan_mode`` and
+``scan_en`` high. ``scan_mode`` bypasses the reset synchronizers, so the
+resets are controlled from their ports during test. A full load takes as many
+cycles as the longest chain, 1,367 cycles or 13.67 us. In the simulator,
+``make scan-shift-final`` shifts through every chain of both final netlists,
+and all 60 chains pass.
 
 
 Estimates

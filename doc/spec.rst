@@ -1233,7 +1233,7 @@ outside, they would have placed a bank near 30,000 cells and the engine near
 Placed size
 -----------
 
-The routed levels of run r17 hold the cells below, without taps, fill and
+The routed levels of the release run r20 hold the cells below, without taps, fill and
 macros. Each kind is counted from the final database by
 ``make cell-kinds-LEVEL``, which also tells the stage that added each cell.
 
@@ -1247,7 +1247,7 @@ macros. Each kind is counted from the final database by
      - Added by
    * - Logic, with gates remapped by repair
      - 13,863
-     - 16,640
+     - 16,728
      - synthesis, placement
    * - Flops
      - 5,721
@@ -1259,37 +1259,37 @@ macros. Each kind is counted from the final database by
      - synthesis
    * - Clock buffers, memory clock drivers
      - 412
-     - 544
+     - 538
      - clock tree
    * - Hold buffers
      - 940
-     - 2,077
+     - 2,387
      - clock tree, global route, ECO
    * - Timing repair buffers
      - 1,855
-     - 6,081
+     - 6,138
      - placement, clock tree
    * - Repeaters for slew and load
      - 16
-     - 143
+     - 318
      - placement, global route, ECO
    * - Port buffers
      - 440
-     - 610
+     - 629
      - placement, global route
    * - Tie cells
      - 68
-     - 4
+     - 5
      - synthesis
    * - Total
      - 23,333
-     - 33,541
+     - 34,185
      -
 
-The engine therefore places 8 x 23,333 + 33,541 = 220,205 cells against the
+The engine therefore places 8 x 23,333 + 34,185 = 220,849 cells against the
 plan's 211,000 (8 x 24,000 + 19,000). The bank lies 667 cells under its
 estimate. The excess is the top's. Its own logic synthesizes to 24,235 cells
-against the 19,000 planned, and placement adds 6,061 timing repair buffers, 5,907 of
+against the 19,000 planned, and placement adds 6,112 timing repair buffers, 5,981 of
 them in the spine and the rest in the channels. The top's cells by unit at synthesis, each
 unit synthesized with the other units as black boxes (``make synth-units``),
 are:
@@ -1323,7 +1323,7 @@ are:
 The fan-out's sixteen queue entries of a 128-bit series entry and the window's
 32 acknowledgment slots with their result notes are flops that the plan's
 19,000 did not count in full. The planned size is therefore corrected to about
-23,300 placed cells a bank and 33,500 at the top, 220,000 for the engine, with
+23,300 placed cells a bank and 34,200 at the top, 221,000 for the engine, with
 ``BOOK_LEVELS`` at 4. Nothing is padded and no function is cut to reach a
 size.
 
@@ -1397,5 +1397,9 @@ ECO, with the RTL and scripts of the frozen design left as they are.
 
 The outlines that the 52% starting utilization of the partition gives are
 195.86 x 155.86 um for ``mqe_bank`` (30,528 um2) and 817.776 x 396.048 um for
-``mqe_engine`` (323,878 um2, 2.06:1), from run r03. These are the outlines that
-join the limits.
+``mqe_engine`` (323,878 um2, 2.06:1), from run r03. The limits hold them as
+goals on ``die_area_um2``: at most 30,530 um2 for the bank and 323,880 um2 for
+the top.
+
+After the freeze only the layout flow changed (runs r10 to r18). No report
+called for a change of the RTL.

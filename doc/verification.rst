@@ -113,8 +113,11 @@ Mutants that no test catches
 ============================
 
 These survived the last runs of the mutant check (bank: 30 of 30 and 18 of
-20 caught; engine: 27 of 30 and 18 of 20, in CI on commit c7448d3). Each was
-read in the RTL and in the mutated netlist. None can be
+20 caught; engine: 27 of 30 and 18 of 20, in CI on commit c7448d3). The
+release run r20 on commit 214f730 caught 30 of 30 and 18 of 20 in the bank
+(one control mutant proved equivalent and was redrawn) and 28 of 30 and 18 of
+20 in the engine, and its six survivors are the six below. Each was read in the RTL and
+in the mutated netlist. None can be
 caught without checking behaviour that the specification leaves free, so they
 stay as listed weaknesses of the benches rather than reasons to change the
 design.
@@ -145,7 +148,10 @@ end to end, the top's chains through all eight banks. ``make test-scan-shift``
 shows both the trace and the shift failing on a copy of the bank with one flop
 skipped. ``make xcheck-LEVEL`` runs each level from an unknown state through its
 resets in the four-state simulator, on the RTL and on the placed netlist, and
-fails if a control output is unknown after reset.
+fails if a control output is unknown after reset. ``make own-checks`` runs both
+on the final netlists too (``scan-shift-final`` and ``xcheck-final``), with the
+chains held against the tree stage's report, since the chains are stitched
+again along the clock tree.
 
 Not covered by the benches: the hash seed's effect on which set a pair lands in
 (the seed is checked by read-back and by quotes still being found before the

@@ -229,6 +229,50 @@ corner. Cells count placed standard cells without taps and fill.
      - not run
      - 33,541
      - 2,077 hold buffers
+   * - r17
+     - 068cb7d (bank), 9af9119 (top)
+     - both
+     - whole sign-off, recorded; SIGNOFF PASS at both levels; own routed floorplan check missed a pin
+     - bank +0.027, top +0.111
+     - 0
+     - bank +0.015, top +0.006
+     - bank 144 edges, top 3 edges over derated capacity
+     - 0 judged
+     - 23,333 and 33,541
+     - 446.8 mW engine, IR 0.91%
+   * - r18
+     - 702f7eb
+     - both
+     - whole sign-off, top recorded; SIGNOFF PASS at both levels; own checks all met
+     - bank +0.027, top +0.111
+     - 0
+     - bank +0.015, top +0.012
+     - bank 144 edges, top 3 edges over derated capacity
+     - 0 judged
+     - 23,333 and 34,185
+     - 446.9 mW engine, IR 0.91%
+   * - r19
+     - 214f730
+     - both
+     - release run from a clean clone, cut off by a machine shutdown during the top's sign-off; bank SIGNOFF PASS with the release bars
+     - bank +0.027
+     - 0
+     - bank +0.015
+     - not read
+     - 0 judged
+     - 23,333
+     - not read
+   * - r20
+     - 214f730
+     - both
+     - release run from a clean clone, SIGNOFF PASS with the release bars at both levels; own checks all met; hand-off
+     - bank +0.027, top +0.111
+     - 0
+     - bank +0.015, top +0.012
+     - bank 144 edges, top 3 edges over derated capacity
+     - 0 judged
+     - 23,333 and 34,185
+     - 446.9 mW engine, IR 0.91%
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -236,4 +280,6 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r09_engine_signoff.rst``, ``r10_scan_restitch.rst``,
 ``r11_noise_and_memory_clocks.rst``, ``r12_memory_lead.rst``,
 ``r13_top_route_margin.rst``, ``r14_no_route_repair.rst``,
-``r15_first_record.rst``, ``r16_top_wire_values.rst``.
+``r15_first_record.rst``, ``r16_top_wire_values.rst``,
+``r17_recorded_signoff.rst``, ``r18_final_record.rst``, ``r19_interrupted_release.rst``,
+``r20_release.rst``.
