@@ -20,11 +20,16 @@ HOOKS.6_1_fill     := PRE_FINAL_REPORT_TCL
 # The floorplan's hook that binds its sizing to the cell list
 HOOKS.2_1_floorplan += FOOTPRINT_TCL
 
+# Hold repair after placement mends only the ends that miss its margin; the
+# hook takes the place of the platform's PLATFORM_TCL in those stages
+HOLD_REPAIR_HOOK := tools/hold_repair.tcl
+
 # Inputs beside the hooks: the constraints that the tree's hook reads again
-# and the options of the tree builder, and the ECO, which stands in for the
-# flow's fill step (the kit has no metal fill)
-EXTRA.4_1_cts  = $($(1)_SDC) $($(1)_WORK)/stamps/tree_options.txt
-EXTRA.6_1_fill = flow/scripts/eco.tcl
+# and the options of the tree builder, the hold repair hook, and the ECO,
+# which stands in for the flow's fill step (the kit has no metal fill)
+EXTRA.4_1_cts  = $($(1)_SDC) $($(1)_WORK)/stamps/tree_options.txt $(HOLD_REPAIR_HOOK)
+EXTRA.5_1_grt  = $(HOLD_REPAIR_HOOK)
+EXTRA.6_1_fill = flow/scripts/eco.tcl $(HOLD_REPAIR_HOOK)
 backend_inputs = $(call stage_inputs,$(1),$(2)) $(call EXTRA.$(2),$(1))
 
 # The top is laid out against the routed bank's abstract and views
@@ -33,8 +38,10 @@ stamps-mqe_engine: views-mqe_bank
 
 # Per level: $(1) is the level
 define BACKEND_LEVEL
-$(1)_BACKEND = $$($(1)_ORFS) NUM_CORES=$(BACKEND_CORES) CTS_ARGS='$(BACKEND_CTS_ARGS)'
+$(1)_BACKEND = $$($(1)_ORFS) NUM_CORES=$(BACKEND_CORES) CTS_ARGS='$(BACKEND_CTS_ARGS)' \
+                 PLATFORM_TCL=$(CURDIR)/$(HOLD_REPAIR_HOOK)
 $(1)_SESSION = export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+                 export PLATFORM_TCL=$(CURDIR)/$(HOLD_REPAIR_HOOK) && \
                  timeout $(LAYOUT_TIMEOUT) $(LAYOUT_EXE) -exit -no_init -threads $(BACKEND_CORES)
 $(1)_FINAL   = $$($(1)_WORK)/final
 $(1)_REPORT  = $$($(1)_WORK)/backend
@@ -353,3 +360,75 @@ test-cell-kinds:
 	@grep 'cell_kinds: cannot read' $(BUILD)/tests/cell_kinds_no_list.txt
 	@echo "the cell kinds failed on the missing database and the missing stage list, as they must"
 # ---- end of hold buffer classes and cells by kind ----
+
+# Timing-repair buffers of the routed top by net group, against the
+# repeaters that their routed wires need
+.PHONY: repair-groups-mqe_engine
+repair-groups-mqe_engine: stage-cells-mqe_engine
+	@export DESIGN_DB=$(mqe_engine_REPORT_DB)/6_final.odb REPAIR_GROUPS=$(mqe_engine_REPORT_OUT)/repair_groups.txt \
+	  STAGE_LISTS="$(foreach stage,$(filter-out 6_final,$(REPORT_STAGES)),$(stage)=$(mqe_engine_REPORT_OUT)/cells_$(stage).txt)"; \
+	  $(mqe_engine_RUN) scripts/repair_groups.tcl > $(mqe_engine_REPORT_OUT)/repair_groups.log 2>&1 || \
+	    { tail -n 5 $(mqe_engine_REPORT_OUT)/repair_groups.log; exit 1; }
+	@cat $(mqe_engine_REPORT_OUT)/repair_groups.txt
+
+# The report must fail on a missing database, on missing stage lists and on
+# a stage list with a short line
+.PHONY: test-repair-groups
+test-repair-groups:
+	@mkdir -p $(BUILD)/tests/no_database
+	@if export DESIGN_DB=$(abspath $(BUILD))/tests/no_database/6_final.odb REPAIR_GROUPS=$(abspath $(BUILD))/tests/repair_groups.txt \
+	    STAGE_LISTS=3_place=$(CURDIR)/tests/cases/repair_groups_short_line.txt; \
+	    $(mqe_engine_RUN) scripts/repair_groups.tcl > $(BUILD)/tests/repair_groups_missing.txt 2>&1; then \
+	  echo "the repair groups passed a missing database"; exit 1; fi
+	@grep 'repair_groups: cannot read' $(BUILD)/tests/repair_groups_missing.txt
+	@if export DESIGN_DB=$(mqe_engine_REPORT_DB)/6_final.odb REPAIR_GROUPS=$(abspath $(BUILD))/tests/repair_groups.txt STAGE_LISTS=; \
+	    $(mqe_engine_RUN) scripts/repair_groups.tcl > $(BUILD)/tests/repair_groups_no_lists.txt 2>&1; then \
+	  echo "the repair groups passed without stage lists"; exit 1; fi
+	@grep 'repair_groups: STAGE_LISTS is not set' $(BUILD)/tests/repair_groups_no_lists.txt
+	@if export DESIGN_DB=$(mqe_engine_REPORT_DB)/6_final.odb REPAIR_GROUPS=$(abspath $(BUILD))/tests/repair_groups.txt \
+	    STAGE_LISTS="3_place=$(CURDIR)/tests/cases/repair_groups_short_line.txt 4_cts=$(mqe_engine_REPORT_OUT)/cells_4_cts.txt"; \
+	    $(mqe_engine_RUN) scripts/repair_groups.tcl > $(BUILD)/tests/repair_groups_short_line.txt 2>&1; then \
+	  echo "the repair groups passed a stage list with a short line"; exit 1; fi
+	@grep 'repair_groups: line 3 of .* is not NAME<tab>CELL' $(BUILD)/tests/repair_groups_short_line.txt
+	@echo "the repair groups failed on the missing database, the missing lists and the short line, as they must"
+
+# ---- Power by group of the routed levels ----
+
+# Sign-off's power run of each level is read from LEVEL_POWER_DIR, by default
+# its own output folder. The top counts each bank at the bank's own figure,
+# as sign-off does.
+POWER_PARTITIONS.mqe_engine = mqe_bank=$(mqe_bank_POWER_DIR)/report.json
+
+define POWER_LEVEL
+$(1)_POWER_DIR ?= $(BUILD)/signoff/$(1)
+
+.PHONY: power-groups-$(1)
+power-groups-$(1): stage-cells-$(1)
+	@export DESIGN_DB=$$($(1)_REPORT_DB)/6_final.odb CELL_KINDS=$$($(1)_REPORT_OUT)/cell_kinds.txt \
+	  INSTANCE_KINDS=$$($(1)_REPORT_OUT)/instance_kinds.tsv \
+	  STAGE_LISTS="$$(foreach stage,$(filter-out 6_final,$(REPORT_STAGES)),$$(stage)=$$($(1)_REPORT_OUT)/cells_$$(stage).txt)"; \
+	  $$($(1)_RUN) scripts/cell_kinds.tcl > $$($(1)_REPORT_OUT)/cell_kinds.log 2>&1 || \
+	    { tail -n 5 $$($(1)_REPORT_OUT)/cell_kinds.log; exit 1; }
+	@scripts/power_groups $(1) $$($(1)_POWER_DIR)/power/instances.tsv $$($(1)_REPORT_OUT)/instance_kinds.tsv \
+	  $$($(1)_POWER_DIR)/report.json $$(POWER_PARTITIONS.$(1)) > $$($(1)_REPORT_OUT)/power_groups.new
+	@mv $$($(1)_REPORT_OUT)/power_groups.new $$($(1)_REPORT_OUT)/power_groups.txt
+	@sed -n '1,/^  total/p' $$($(1)_REPORT_OUT)/power_groups.txt
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call POWER_LEVEL,$(level))))
+
+# The sums must fail on an instance table with a short line and on an
+# instance that has no kind
+.PHONY: test-power-groups
+test-power-groups:
+	@mkdir -p $(BUILD)/tests
+	@if scripts/power_groups mqe_bank tests/cases/power_groups_short_line.tsv tests/cases/power_groups_kinds.tsv \
+	    > $(BUILD)/tests/power_groups_short.txt 2>&1; then \
+	  echo "the power groups passed an instance table with a short line"; exit 1; fi
+	@grep 'power_groups: .* line 3 has' $(BUILD)/tests/power_groups_short.txt
+	@if scripts/power_groups mqe_bank tests/cases/power_groups_no_kind.tsv tests/cases/power_groups_kinds.tsv \
+	    > $(BUILD)/tests/power_groups_no_kind.txt 2>&1; then \
+	  echo "the power groups passed an instance without a kind"; exit 1; fi
+	@grep 'power_groups: .* has no kind' $(BUILD)/tests/power_groups_no_kind.txt
+	@echo "the power groups failed on the short line and the instance without a kind, as they must"
+# ---- end of power by group ----
