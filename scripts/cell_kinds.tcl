@@ -142,8 +142,17 @@ foreach what $kinds {
 }
 set instances 0
 set global_route_buffers {}
+
+# Kind of each instance, when a file is named for it
+set instance_channel ""
+if {[info exists ::env(INSTANCE_KINDS)] && $::env(INSTANCE_KINDS) ne ""} {
+  set instance_channel [open $::env(INSTANCE_KINDS).new w]
+}
 foreach inst [$block getInsts] {
   set what [kind $inst]
+  if {$instance_channel ne ""} {
+    puts $instance_channel "[$inst getName]\t$what"
+  }
   set master [$inst getMaster]
   set stage [first_stage_of [$inst getName]]
   incr count($what)
@@ -343,4 +352,8 @@ if {$total != [llength [$block getInsts]]} {
   exit 1
 }
 file rename -force $::env(CELL_KINDS).new $::env(CELL_KINDS)
+if {$instance_channel ne ""} {
+  close $instance_channel
+  file rename -force $::env(INSTANCE_KINDS).new $::env(INSTANCE_KINDS)
+}
 puts "cell_kinds: $total instances of $level in [llength $kinds] kinds"
