@@ -294,6 +294,7 @@ module mqe_bank
     mqe_sram_256x128 u_book (
       .clk(core_clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .rd_en(read_enable),
       .wr_en(write_enable),
       .rd_addr(head_row),
@@ -317,9 +318,13 @@ module mqe_bank
     assign slot_read_enable = stage_valid[2] && hit_s2 && (way_s2 == 2'(w));
     assign slot_write_enable = stage_valid[3] && slot_write_s3 && (way_s3 == 2'(w));
 
-    mqe_sram_256x128 u_slot (
+    // A slot macro is enabled on under half the cycles
+    mqe_sram_256x128 #(
+      .CLOCK_GATE(1'b1)
+    ) u_slot (
       .clk(core_clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .rd_en(slot_read_enable),
       .wr_en(slot_write_enable),
       .rd_addr(set_address_s1),

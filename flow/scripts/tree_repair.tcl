@@ -33,11 +33,23 @@ proc center_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Late arrival of a clock's rising edge at a pin, slow corner
-proc late_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
-  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+# Arrival of a clock's rising edge at a pin in one scene: the late one, or
+# the mid-point of early and late, which the port budgets and the skew check
+# of port registers count from
+proc clock_arrival {pin clock scene basis} {
+  set pins [get_pins -quiet $pin]
+  if {![llength $pins]} {
+    set pins [get_pins -quiet [string map {\\ {}} $pin]]
+  }
+  if {[llength $pins] != 1} {
+    utl::error FLW 966 "No single pin $pin."
+  }
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pins}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     utl::error FLW 963 "No arrival of $clock at $pin."
+  }
+  if {$basis eq "mid"} {
+    return [expr {($early + $late) / 2}]
   }
   return $late
 }
@@ -102,28 +114,47 @@ proc tree_path {leaf} {
   return $path
 }
 
-# A memory's clock pin lies at its north end, 100 um or more from the
-# nearest register, so each memory gets a driver of its own: a buffer beside
-# a tree net's driver, the long wire on M5, and a buffer beside the pin. Of
-# the nets on the way from the nearest leaf to the root, the one that brings
-# the memory closest to the registers' mean arrival less a lead is kept. The
-# lead clocks the memories early, which spares hold buffers at their inputs
-# (the memories want 55 ps of hold) for setup on the way in, where the
-# routed bank had 113 ps to spare in r10 with about 60 ps of lead.
-set lead 60.0
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
-set taken {}
-set number 0
-foreach item $::memory_clock_pins {
-  lassign $item inst_name pin_name root_name
+# A register clocked through an instance's output, down tree buffers
+proc register_below {inst} {
+  set queue [list [driver_of_inst $inst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue output]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $name]} {
+        return [$load getName]
+      }
+      if {[regexp {^(BUF|INV|CKINV)} $name]} {
+        lappend queue [driver_of_inst $load]
+      }
+    }
+  }
+  return ""
+}
+
+# A clock pin far from the registers gets a driver of its own: a buffer
+# beside a tree net's driver, the long wire on M5, and a buffer beside the
+# pin. Of the nets on the way from the nearest free leaf to the root, the one
+# that brings the measured pin closest to the target arrival is kept.
+set ::buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set ::taken_leaves {}
+proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene slow} {basis late}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [center_of [$iterm getBBox]] pin_x pin_y
 
   set leaf "NULL"
   set best_distance 0
   foreach net [leaf_nets [$block findNet $root_name]] {
-    if {[$net getName] in $taken} {
+    if {[$net getName] in $::taken_leaves} {
       continue
     }
     lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
@@ -133,15 +164,24 @@ foreach item $::memory_clock_pins {
       set best_distance $distance
     }
   }
+  # Every leaf taken: the nearest one serves twice
   if {$leaf eq "NULL"} {
-    utl::error FLW 961 "No leaf net of $root_name is left for $inst_name/$pin_name."
+    foreach net [leaf_nets [$block findNet $root_name]] {
+      lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$leaf eq "NULL" || $distance < $best_distance} {
+        set leaf $net
+        set best_distance $distance
+      }
+    }
   }
-  lappend taken [$leaf getName]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 961 "No leaf net of $root_name for $inst_name/$pin_name."
+  }
+  lappend ::taken_leaves [$leaf getName]
 
-  set stem "memory_clock_$number"
-  incr number
-  set near [odb::dbInst_create $block $buffer_master ${stem}_near]
-  set far [odb::dbInst_create $block $buffer_master ${stem}_far]
+  set near [odb::dbInst_create $block $::buffer_master ${stem}_near]
+  set far [odb::dbInst_create $block $::buffer_master ${stem}_far]
   set wire [odb::dbNet_create $block ${stem}_wire]
   set pin_net [odb::dbNet_create $block ${stem}_pin]
 
@@ -169,7 +209,7 @@ foreach item $::memory_clock_pins {
     $far setLocation $x $y
     $far setPlacementStatus PLACED
     estimate_parasitics -placement
-    set arrival [late_arrival [string map {\\ {}} $inst_name]/$pin_name $root_name]
+    set arrival [clock_arrival $measure_pin $root_name $scene $basis]
     set error [expr {abs($arrival - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best [list $net $x $y $arrival]
@@ -180,8 +220,57 @@ foreach item $::memory_clock_pins {
   [input_of $far] disconnect
   [input_of $far] connect $net
   $far setLocation $x $y
-  utl::info FLW 962 [format "%s/%s from %s, %.1f ps against %.1f ps." \
-    $inst_name $pin_name [$net getName] $arrival $target]
+  utl::info FLW 962 [format "%s/%s from %s, %s %.1f ps at %s (%s) against %.1f ps." \
+    $inst_name $pin_name [$net getName] $basis $arrival $measure_pin $scene $target]
+}
+
+# A memory's clock pin lies at its north end, 100 um or more from the
+# nearest register. The memories are clocked a lead before the registers'
+# mean arrival, which spares hold buffers at their inputs (the memories want
+# 55 ps of hold) for setup on the way in, where the routed bank had 113 ps to
+# spare in r10 with about 60 ps of lead.
+set lead 60.0
+set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+set number 0
+foreach item $::memory_clock_pins {
+  lassign $item inst_name pin_name root_name memory_name memory_pin
+  hang_on_tree memory_clock_$number $inst_name $pin_name $root_name $memory_name/$memory_pin $target
+  incr number
+}
+
+# Clock gates named in TREE_CLOCK_LEADS (pattern, lead in ps, ...) come off
+# the tree and hang on it again like the memories, so that their registers
+# are clocked the lead before the registers' mean arrival at FF, mid-point
+# of early and late as port budgets count
+if {[info exists ::env(TREE_CLOCK_LEADS)]} {
+  set number 0
+  foreach {pattern lead} $::env(TREE_CLOCK_LEADS) {
+    set target [expr {[mean_clock_arrival core_clk fast] - $lead}]
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+        lappend gates $inst
+      }
+    }
+    if {![llength $gates]} {
+      utl::error FLW 964 "No clock gate matches $pattern."
+    }
+    foreach gate $gates {
+      set register [register_below $gate]
+      set iterm [$gate findITerm CLK]
+      set old_net [$iterm getNet]
+      set old_driver [driver_of $old_net]
+      $iterm disconnect
+      hang_on_tree clock_lead_$number [$gate getName] CLK core_clk $register/CLK $target fast mid
+      incr number
+
+      # A tree buffer that now drives nothing goes
+      if {$old_driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy [$old_driver getInst]
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
 }
 
 # Scan chains along the built tree, before any hold repair
