@@ -34,6 +34,9 @@ set ring_outside [at_mean_arrival ring_clk]
 # flop clock to output 80 ps, setup 50 ps, a buffer 40 ps, a gate about 25 ps, and
 # repeated wire on the top's signal layers about 70 ps per 100 um. Each budget is the
 # time spent outside the bank with a tenth added, rounded up to the next 50 ps.
+# A minimum budget is the least hold slack that flat timing of the routed engine
+# at FF gives a path through the port, less that of the same path in the bank
+# alone with 0 ps, over all eight banks, less 5 ps, rounded down to 5 ps.
 
 # Entries from the bank's queue register beside its port edge
 # in: clock to output 80, queue head select 30, 50 um of wire 35, port buffer 40 = 185
@@ -42,7 +45,8 @@ set ring_outside [at_mean_arrival ring_clk]
 # enable check, which their earlier clock makes about 150 = 415. ent_ready is a
 # register in the bank, so the 578 ps left inside are ample.
 set_input_delay {*}$core_outside -max 250 [get_ports {ent_valid ent_data[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {ent_valid ent_data[*]}]
+# min: the queue register and an inverter, 31 ps = 25
+set_input_delay {*}$core_outside -min 25 [get_ports {ent_valid ent_data[*]}]
 set_output_delay {*}$core_outside -max 500 [get_ports ent_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ent_ready]
 
@@ -63,18 +67,21 @@ set_output_delay {*}$core_outside -min 0 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_outside -max 500 [get_ports {rpt_valid rpt_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {rpt_valid rpt_data[*]}]
 set_input_delay {*}$core_outside -max 400 [get_ports rpt_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports rpt_ready]
+# min: the hop's ready register and its fan-out to the four banks, 65 ps = 60
+set_input_delay {*}$core_outside -min 60 [get_ports rpt_ready]
 
 # Core reset from the last stage of the top's reset pipeline, anywhere along the spine
 # in: clock to output 80, up to 400 um 280, port buffer 40 = 400
 set_input_delay {*}$core_outside -max 450 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+# min: the bank's reset register and an inverter, 65 ps = 60
+set_input_delay {*}$core_outside -min 60 [get_ports core_rst_n]
 
 # Register ring and its reset, a register at every node
 # A hop is 10 ns: 4.5 ns inside each node and 1 ns of wire (the longest hop, from the
 # last bank back to the top's node, is about 500 um or 350 ps), so each side sees 5.5 ns outside
 set_input_delay {*}$ring_outside -max 5500 [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+# min: the previous node's ring register and about 200 um of wire, 46 ps = 40
+set_input_delay {*}$ring_outside -min 40 [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
 set_output_delay {*}$ring_outside -max 5500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
@@ -96,10 +103,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # own scan ports have 400 ps outside: 400 plus up to 400 um of wire (280) = 680, rounded
 # up to 700 with no tenth added, since no scan value is used in this mode
 set_input_delay {*}$core_outside -max 700 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+# min: the last flop of the chain before, 36 ps = 30
+set_input_delay {*}$core_outside -min 30 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_output_delay {*}$core_outside -max 700 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$ring_outside -max 5500 [get_ports {scan_in[5]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[5]}]
+# min: 22 ps = 15
+set_input_delay {*}$ring_outside -min 15 [get_ports {scan_in[5]}]
 set_output_delay {*}$ring_outside -max 5500 [get_ports {scan_out[5]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[5]}]

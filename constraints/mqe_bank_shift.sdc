@@ -36,7 +36,11 @@ set ring_outside [at_mean_arrival ring_clk]
 set core_inputs {ent_valid ent_data[*] rpt_ready core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
 set core_outputs {ent_ready res_valid res_data[*] rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
 set_input_delay {*}$core_outside -max 4000 [get_ports $core_inputs]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_inputs]
+# The minimum budgets of functional mode: the same registers drive the ports in shift
+set_input_delay {*}$core_outside -min 25 [get_ports {ent_valid ent_data[*]}]
+set_input_delay {*}$core_outside -min 60 [get_ports rpt_ready]
+set_input_delay {*}$core_outside -min 60 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 30 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_output_delay {*}$core_outside -max 4000 [get_ports $core_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_outputs]
 
@@ -44,7 +48,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports $core_outputs]
 set ring_inputs {ring_in_valid ring_in_data[*] ring_rst_n scan_in[5]}
 set ring_outputs {ring_out_valid ring_out_data[*] scan_out[5]}
 set_input_delay {*}$ring_outside -max 4000 [get_ports $ring_inputs]
-set_input_delay {*}$ring_outside -min 0 [get_ports $ring_inputs]
+set_input_delay {*}$ring_outside -min 40 [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+set_input_delay {*}$ring_outside -min 15 [get_ports {scan_in[5]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports $ring_outputs]
 set_output_delay {*}$ring_outside -min 0 [get_ports $ring_outputs]
 

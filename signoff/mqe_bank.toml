@@ -26,7 +26,7 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = "ent_*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.025, 0.25]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -43,7 +43,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "rpt_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.06, 0.4]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -52,7 +52,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.06, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -60,7 +60,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.04, 5.5]
 output_ns = [0.0, 5.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -69,7 +69,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_in[5]"
 modes = ["func"]
-input_ns = [0.0, 5.5]
+input_ns = [0.015, 5.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -84,12 +84,58 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.03, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan shift at 100 MHz, every port
+# Scan shift at 100 MHz, with the minimum budgets of functional mode where the
+# same registers drive the port
+[[timing.port]]
+name = "ent_*"
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rpt_ready"
+modes = ["shift"]
+input_ns = [0.06, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.06, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in[5]"
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
