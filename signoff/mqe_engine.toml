@@ -65,3 +65,12 @@ scheme = "qualified"
 from = ["u_ring_node.u_commit.hold"]
 to = ["u_ring_node.u_commit.shadow"]
 reason = "maker enables copied into hold registers, loaded into the core's shadows under the synchronized commit valid"
+
+# Release 1.1: all cells of the engine, banks included, and its workload power
+[[goal]]
+figure = "all_levels_cells"
+max = 216000
+
+[[goal]]
+figure = "power_mw"
+max = 440

@@ -49,7 +49,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
 export SCAN_RESTITCH_TCL      = $(dir $(DESIGN_CONFIG))../scripts/scan_restitch.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
-export TREE_HOLD_MARGIN       = 15
+# Hold is repaired here up to the ECO's 6 ps on placement estimates, which
+# came within 5 ps of extraction in r21; the ECO mends what misses once routed
+export TREE_HOLD_MARGIN       = 6
 
 # No repair at global route: its estimates read the clock tree slower than
 # extraction does, and its hold repair pads ends that just meet (491 buffers

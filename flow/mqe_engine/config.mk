@@ -36,6 +36,11 @@ export POST_PDN_TCL        = $(dir $(DESIGN_CONFIG))../scripts/scan_swap.tcl
 
 # Placement, scan stitching and pins
 export PLACE_DENSITY                 = 0.60
+# Timing-driven placement keeps the buffers of its last repair, made on the
+# spread-out placement at an overflow of 0.3 in the stock flow: 6,183
+# buffers in the spine in r20, two and a half times what the routed wires
+# need. Repaired on the final placement, 1,260 fewer reached global route.
+export GPL_KEEP_OVERFLOW             = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_stitch.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M7
@@ -51,7 +56,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
 export SCAN_RESTITCH_TCL      = $(dir $(DESIGN_CONFIG))../scripts/scan_restitch.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
-export TREE_HOLD_MARGIN       = 15
+# Hold is repaired here up to 5 ps on placement estimates, and the ECO keeps
+# 3 ps on extracted wires
+export TREE_HOLD_MARGIN       = 5
+
+# The ingress registers at the west edge take in_ with a 0 ps minimum budget,
+# which the clock's early and late derates turn into about 35 ps of hold to
+# find at FF: about 1,800 hold buffers in r20. Their clock gates hang on the
+# tree so that they are clocked 21 ps before the registers' mean arrival at
+# FF, and the holding registers next to them 11 ps before it, so that the
+# short paths between the two and on to the parse register keep their hold.
+export TREE_CLOCK_LEADS       = u_ingress.u_west.* 21 u_ingress.u_hold.* 11
 
 # At global route the hold repair pads every end that meets its margin
 # narrowly, at any margin of 0 or more: 1,700 buffers after all ends had met

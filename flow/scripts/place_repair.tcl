@@ -4,6 +4,12 @@
 # stretched their wires by tens of microns (160 ps on the bank), so repair
 # waits for that. The stage sets no cell list of its own, hence set_dont_use.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The stage reads the platform's wire values again on loading, so a level
+# with wire values of its own sets them once more
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
