@@ -361,7 +361,7 @@ test-cell-kinds:
 	@echo "the cell kinds failed on the missing database and the missing stage list, as they must"
 # ---- end of hold buffer classes and cells by kind ----
 
-# Timing-repair buffers of the routed top by net group, against the
+# Repair buffers and repeaters of the routed top by net group, against the
 # repeaters that their routed wires need
 .PHONY: repair-groups-mqe_engine
 repair-groups-mqe_engine: stage-cells-mqe_engine
