@@ -1,4 +1,4 @@
-# Timing-repair buffers of the routed top by net group, against the repeaters its wires need
+# Repair buffers and repeaters of the routed top by net group, against the repeaters its wires need
 
 proc fail {message} {
   puts "repair_groups: $message"
@@ -287,7 +287,7 @@ set estimate_spacing [spacing $estimate_resistance $estimate_capacitance]
 
 # Connectivity
 proc repair_buffer {inst} {
-  return [regexp {^(rebuffer|split)\d} [$inst getName]]
+  return [regexp {^(rebuffer|split|load_slew|max_length|max_cap|fanout)\d} [$inst getName]]
 }
 
 proc sequential {inst} {
@@ -729,7 +729,7 @@ proc out {line} {
   puts $::channel $line
 }
 
-out "Timing-repair buffers of [$block getName] in [file tail $::env(DESIGN_DB)] by net group"
+out "Repair buffers and repeaters of [$block getName] in [file tail $::env(DESIGN_DB)] by net group"
 out ""
 out "Repeater spacing"
 out "  $repeater from [file tail $liberty_file]: C_in [format %.3f $input_cap] fF, max slew [format %.0f $max_slew] ps"
