@@ -62,11 +62,14 @@ export TREE_HOLD_MARGIN       = 5
 
 # The ingress registers at the west edge take in_ with a 0 ps minimum budget,
 # which the clock's early and late derates turn into about 35 ps of hold to
-# find at FF: about 1,800 hold buffers in r20. Their clock gates hang on the
-# tree so that they are clocked 21 ps before the registers' mean arrival at
-# FF, and the holding registers next to them 11 ps before it, so that the
-# short paths between the two and on to the parse register keep their hold.
-export TREE_CLOCK_LEADS       = u_ingress.u_west.* 21 u_ingress.u_hold.* 11
+# find at FF: about 1,800 hold buffers in r20. The clock gates of those and of
+# the holding registers beside them hang on one tree net, so that they are
+# clocked 15 ps before the registers' mean arrival at FF and the short paths
+# between the two keep their hold. The skid and main registers of the report
+# merge's output and hops have direct paths between them, and their gates
+# hang on one net each, at the mean: 1,556 hold buffers there in r24.
+export TREE_CLOCK_LEADS       = u_ingress.u_*_gate.u_icg 15 u_report_merge.u_out.* 0 \
+                                u_report_merge.u_east_hop.* 0 u_report_merge.u_west_hop.* 0
 
 # At global route the hold repair pads every end that meets its margin
 # narrowly, at any margin of 0 or more: 1,700 buffers after all ends had met

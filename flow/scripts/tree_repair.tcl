@@ -145,7 +145,7 @@ proc register_below {inst} {
 # that brings the measured pin closest to the target arrival is kept.
 set ::buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set ::taken_leaves {}
-proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene slow} {basis late}} {
+proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene slow} {basis late} {nets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -199,7 +199,10 @@ proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene s
 
   set best ""
   set best_error 0
-  foreach net [tree_path $leaf] {
+  if {![llength $nets]} {
+    set nets [tree_path $leaf]
+  }
+  foreach net $nets {
     if {[driver_of $net] eq "NULL"} {
       continue
     }
@@ -222,6 +225,7 @@ proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene s
   $far setLocation $x $y
   utl::info FLW 962 [format "%s/%s from %s, %s %.1f ps at %s (%s) against %.1f ps." \
     $inst_name $pin_name [$net getName] $basis $arrival $measure_pin $scene $target]
+  return $net
 }
 
 # A memory's clock pin lies at its north end, 100 um or more from the
@@ -240,8 +244,10 @@ foreach item $::memory_clock_pins {
 
 # Clock gates named in TREE_CLOCK_LEADS (pattern, lead in ps, ...) come off
 # the tree and hang on it again like the memories, so that their registers
-# are clocked the lead before the registers' mean arrival at FF, mid-point
-# of early and late as port budgets count
+# are clocked the lead before the registers' mean arrival at FF, mid-point of
+# early and late as port budgets count. The gates of one pattern all hang on
+# the tree net picked for the first, so that the short paths between their
+# registers share the clock path down to that net.
 if {[info exists ::env(TREE_CLOCK_LEADS)]} {
   set number 0
   foreach {pattern lead} $::env(TREE_CLOCK_LEADS) {
@@ -255,13 +261,15 @@ if {[info exists ::env(TREE_CLOCK_LEADS)]} {
     if {![llength $gates]} {
       utl::error FLW 964 "No clock gate matches $pattern."
     }
-    foreach gate $gates {
+    set shared {}
+    foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
       set register [register_below $gate]
       set iterm [$gate findITerm CLK]
       set old_net [$iterm getNet]
       set old_driver [driver_of $old_net]
       $iterm disconnect
-      hang_on_tree clock_lead_$number [$gate getName] CLK core_clk $register/CLK $target fast mid
+      set net [hang_on_tree clock_lead_$number [$gate getName] CLK core_clk $register/CLK $target fast mid $shared]
+      set shared [list $net]
       incr number
 
       # A tree buffer that now drives nothing goes
