@@ -56,8 +56,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
 export SCAN_RESTITCH_TCL      = $(dir $(DESIGN_CONFIG))../scripts/scan_restitch.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
-# Hold is repaired here up to 5 ps on placement estimates, and the ECO keeps
-# 3 ps on extracted wires
+# Hold is repaired here up to 5 ps on placement estimates, and the ECO mends
+# what misses its own margin once routed
 export TREE_HOLD_MARGIN       = 5
 
 # The ingress registers at the west edge take in_ with a 0 ps minimum budget,
@@ -75,10 +75,14 @@ export TREE_CLOCK_LEADS       = u_ingress.u_*_gate.u_icg 15 u_report_merge.u_out
 # narrowly, at any margin of 0 or more: 1,700 buffers after all ends had met
 # 5 ps in r12, on estimates that read the top's tree 40 to 100 ps slower than
 # extraction does (r13). A margin just under 0 leaves the padding out, and the ECO
-# then keeps 3 ps in hand on extracted wires. Without this stage's repair
-# (r14) setup missed by 4 ps.
+# then mends hold on extracted wires. Without this stage's repair (r14) setup
+# missed by 4 ps.
 export HOLD_SLACK_MARGIN      = -0.5
-export ECO_HOLD_MARGIN        = 3
+
+# The ECO keeps 6 ps in hand on extracted wires. Timed flat with the banks'
+# own clock networks, the top's tree reads a little differently, and with 3 ps
+# the in_ paths into the west registers missed hold by 1.3 ps at FF (r25).
+export ECO_HOLD_MARGIN        = 6
 
 # Global route: removal at the reset synchronizers against the shift
 # budget before it, and a buffer at every port that meets logic after the
