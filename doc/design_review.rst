@@ -4,7 +4,8 @@ Design review
 
 Before design work, the plan was reviewed by reviewers who had no part in it
 and worked concrete cases through it, looking for faults they could show. A
-second reading of the fixed plan found R2-1 and R2-2. Each fault below has been
+second reading of the fixed plan found R2-1 and R2-2, and a review of release
+1.1's changes found R3-1 to R3-4. Each fault below has been
 fixed in the specification, and the last column names the bench run or the
 flow run that covers it. Bench runs are selected with ``+test=NAME``.
 
@@ -120,6 +121,46 @@ flow run that covers it. Bench runs are selected with ``+test=NAME``.
      - ``ack_`` is loaded only from the window, one cycle after the result is
        written. The window budget still closes at 14 of 16 cycles.
      - Window budget in the specification, and flat timing of ``mqe_engine``
+
+   * - R3-1
+     - The clock gates of the west ingress registers were hung on the tree a
+       lead before the mean on the late arrival at SS. Port budgets and the
+       skew check of port registers count from the mid-point of early and
+       late, and at SS 450 of the 512 registers then stood 60 to 65 ps ahead
+       of the mean, over the 55.5 ps (5% of the period) allowed.
+     - High
+     - The lead of a hung clock gate is set on the mid-point arrival at FF,
+       21 ps for the west registers and 11 ps for the holding registers.
+     - Run r23, sign-off's ``clocks`` check of ``mqe_engine`` and
+       ``make port-clocks``
+   * - R3-2
+     - A gated slot macro's clock gate took the long wire from its tree net
+       straight on its clock pin, 80 to 100 ps of slew at TT.
+     - Medium
+     - The gate keeps a buffer beside its clock pin, as every memory clock pin
+       does.
+     - Run r23, sign-off's ``clocks`` and ``electrical`` checks of ``mqe_bank``
+   * - R3-3
+     - The clocking section and the engine's settings gave the memory and
+       ingress leads on the late arrival, which reads as the mid-point.
+     - Low
+     - The specification states each lead with its basis and corner.
+     - Specification, Clocking
+   * - R3-4
+     - The first comment on the ``ent_`` minimum budget added clock to output,
+       an inverter and the clock lead, which gives the budget with no margin.
+     - Low
+     - The constraints give the flat-timing figure and the margin rule, as the
+       specification does.
+     - ``constraints/mqe_bank_func.sdc``
+
+The third review covered release 1.1's changes: the slot macros' clock gates,
+the clock leads of the top's ingress registers and the bank's minimum input
+budgets. It also found sound a read in S2 and a write in S3 of one slot back
+to back, the same series one slot behind, a core reset in mid-traffic and the
+first cycle after it, scan shift with the gates open, the single-port
+assertion on the free clock, the gate's enable timing (230 ps of setup slack
+at SS), and the minimum budgets against the top's real drivers in both modes.
 
 The reviewers also checked and found sound the read and write phases of the
 single-port macros, the 1,939 and 500 ideals, at most one crossing side per

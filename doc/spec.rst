@@ -948,8 +948,11 @@ Clock gates are the kit's integrated gate (``ICGx3``) behind
 during shift. The wide registers that load only with valid data are gated: the
 pipeline stage registers by their stage valid, the report queue, window, queue
 and input register places by their write enable, and the hold and shadow
-registers by the commit. The bank has no ``scan_mode`` port, because it has no
-reset synchronizer to bypass.
+registers by the commit. The four slot macros are gated by their chip
+enable, since the macro's model draws its clock power on every edge and a
+slot macro is enabled on under half of the cycles. The book and index macros
+are enabled on nearly every cycle and are not gated. The bank has no
+``scan_mode`` port, because it has no reset synchronizer to bypass.
 
 
 Floorplan
@@ -959,7 +962,9 @@ The top is a rectangle of about 2:1. ``u_bank0`` to ``u_bank3`` form the north
 row and ``u_bank4`` to ``u_bank7`` the south row, west to east, around a
 horizontal spine that holds the top logic. North partitions are placed R0 and
 south ones MX, so every partition's port edge faces the spine. Plain channels
-between partitions are 12 um wide. The parse register, the credit counters and
+between partitions are 10 um wide, under the 12 um limit, and measure 9.96 to
+10.01 um once the partitions snap to the placement grid. The spine between the
+rows is 80 um high. The parse register, the credit counters and
 the window sit in the middle of the spine, so no queue or bank port is more
 than half the spine away from them.
 
@@ -1003,11 +1008,25 @@ between ``u_bank5`` and ``u_bank6`` and are built as trees from the middle of
 the spine. The top's tree balances the partition clock pins against the
 insertion delay in the partition's timing model. In the bank the macros' clock
 pins hang on the same tree as the registers, each through a driver beside a
-tree net and one beside its pin, placed to reach the macro 60 ps before the
-registers' mean arrival at SS. The macros want 55 ps of hold on their inputs
+tree net and one beside its pin. The tree net is picked so that the macro's
+late arrival at SS comes 60 ps before the registers' mean arrival (the
+mid-point of early and late). The macros want 55 ps of hold on their inputs
 and their inputs' paths have over 100 ps of setup slack, so the lead spares
-the hold buffers there. Port
-registers on both sides of a partition boundary are checked for skew.
+the hold buffers there. A slot macro's clock gate stands beside its clock pin,
+after the driver. The gate's delay leaves the slot macros' late arrival 14 to
+32 ps after the mean at SS even from the tree's first net (r23), and their
+inputs still need no hold buffer.
+
+At the top the ingress registers at the west edge capture ``in_`` with a
+0 ps minimum budget, which the early derate on the reference register and the
+late derate on the capturing one turn into about 35 ps of hold to find at FF.
+Their two clock gates hang on the tree like the macros, through drivers beside
+a tree net, with the mid-point arrival at FF 21 ps before the registers' mean.
+The holding registers next to them get 11 ps, so that the short paths between
+the two and on to the parse register keep their hold. In r23 the two groups
+landed 15 and 13 ps ahead of the mean at FF. Port registers on both sides of
+a partition boundary, and at the top's own ports, are checked for skew, within
+55.5 ps of the mean (5% of the period) at every corner.
 
 The two clocks are asynchronous. The only crossings are the commit (valid and
 acknowledge levels, each through ``mqe_sync``, and the hold registers) and the
@@ -1120,75 +1139,138 @@ bank's. Flat timing across both levels checks them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 9 9 53
+   :widths: 22 7 9 8 8 46
 
    * - Ports
      - Dir
      - Outside
      - Share
+     - Min
      - What lies outside
    * - ``ent_valid``, ``ent_data``
      - in
      - 250 ps
      - 23%
+     - 25 ps
      - Queue register beside the bank (80), head select (30), 50 um of wire
        (35) and a buffer (40), 185 ps
    * - ``ent_ready``
      - out
-     - 300 ps
-     - 27%
-     - 50 um of wire (35), pop gate (25), enable tree over both queue places
-       (120), load select (30) and setup (50), 260 ps
+     - 500 ps
+     - 45%
+     - 0 ps
+     - 50 um of wire (35), the pop gate and its fan-out to both queue places
+       and their clock gate enables (230), and the gates' enable check, which
+       their earlier clock makes about 150, 415 ps
    * - ``res_valid``, ``res_data``
      - out
      - 800 ps
      - 72%
+     - 0 ps
      - Up to 400 um of wire to the window in the middle of the spine, half the
        spine (280), tag match among eight banks and the window place's clock
        gate enable (380), and the gate's setup (50), 710 ps
    * - ``rpt_valid``, ``rpt_data``
      - out
-     - 300 ps
-     - 27%
-     - 50 um of wire (35), hop arbitration (50), select tree over 128 bits
-       (100), merge select (30) and setup (50), 265 ps
+     - 500 ps
+     - 45%
+     - 0 ps
+     - Up to 150 um of wire to the merge hop between the half's two columns
+       (105), hop arbitration, grant and queue load (280) and setup (50), 435 ps
    * - ``rpt_ready``
      - in
-     - 200 ps
-     - 18%
-     - The hop's ready register (80), 50 um of wire (35) and a buffer (40),
-       155 ps
+     - 400 ps
+     - 36%
+     - 60 ps
+     - The hop's ready register (80), the grant's split from its select tree
+       over 128 bits (100), 150 um of wire (105) and a buffer (40), 325 ps
    * - ``core_rst_n``
      - in
      - 450 ps
      - 41%
+     - 60 ps
      - Last stage of the reset pipeline anywhere along the spine (80), up to
        400 um of wire (280) and a buffer (40), 400 ps
    * - ``ring_*``, ``ring_rst_n``, ``scan_in[5]``, ``scan_out[5]``
      - in, out
      - 5.5 ns
      - 55%
+     - 40 ps, 15 ps on ``scan_in[5]``
      - A ring hop of 10 ns gives 4.5 ns inside each node and 1 ns of wire (the
        longest hop, from ``u_bank0`` back to the top's node, is about 500 um)
    * - ``scan_in[4:0]``, ``scan_out[4:0]``
      - in, out
      - 700 ps
      - 63%
+     - 30 ps
      - Idle in ``func`` but timed, running to the top's scan ports (400 ps
        outside) over up to 400 um (280)
    * - Every port in ``shift``
      - in, out
      - 4 ns
      - 40%
+     - as in ``func``
      - As at the top
 
 The ``res_`` budget leaves the bank 278 ps, so ``res_`` must come straight
 from the S6 register. ``scan_en`` is held low in ``func``, and the constraints
 set it constant there.
 
+The minimum side of a budget is the earliest time, after the bank's mean
+clock arrival, at which a new value can reach the port. A budget of 0 ps has
+the bank pad every input path for a top register clocked at the bank's mean
+with no delay after it, which no top driver is. The bank's constraints also
+count the early derate on its reference register against the late derate on
+the capturing one, which flat timing takes back on the clock path that both
+share. The minimum budgets therefore come from flat timing of a routed engine
+at FF (run r21). For every path through a bank input, the hold slack in the
+engine flat is compared with the slack of the same path in the bank alone
+with a 0 ps budget. The least difference over all eight banks is what the
+top gives, and the budget is that figure less 5 ps, rounded down to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - Ports
+     - Flat less alone
+     - Budget
+     - Fastest driver
+   * - ``ent_valid``, ``ent_data``
+     - 31 ps
+     - 25 ps
+     - Queue register and one inverter
+   * - ``rpt_ready``
+     - 65 ps
+     - 60 ps
+     - The hop's ready register
+   * - ``core_rst_n``
+     - 65 ps
+     - 60 ps
+     - The bank's reset register and one inverter
+   * - ``ring_*``, ``ring_rst_n``
+     - 46 ps
+     - 40 ps
+     - The previous node's ring register
+   * - ``scan_in[4:0]``
+     - 36 ps
+     - 30 ps
+     - The last flop of the chain before
+   * - ``scan_in[5]``
+     - 22 ps
+     - 15 ps
+     - The last flop of the ring chain before
+
+Half of the ``ent_`` paths gain 67 ps or more, and the least figure comes
+from the queue registers clocked earliest against their bank. The same
+minimum budgets hold in ``shift``, where the same registers drive the ports.
+Flat hold timing of the engine with its banks, in both modes at every corner
+(``make flat-timing``), is the proof of these budgets, and it must be run
+again whenever either level's clock tree changes.
+
 The top's own ports have 450 ps outside on ``in_``, 500 ps on ``ack_`` and
 ``rpt_`` and 4 ns on the ring in ``func``, and 4 ns on every port in
-``shift``.
+``shift``, with 0 ps as the minimum on every port.
 
 Spine routing
 -------------
@@ -1210,9 +1292,9 @@ The partition outline follows from the trial synthesis. The core area is
 hold buffers at the macro inputs. The width ``W`` is then made close to the
 height ``H`` plus half the spine's height ``S``, which brings the top near 2:1
 with four partitions across and two partitions and the spine down. With the
-three 12 um channels counted, the top is exactly 2:1 when::
+three 10 um channels counted, the top is exactly 2:1 when::
 
-   4W + 3 * 12 = 2 * (2H + S)    so    W = H + S/2 - 9 um
+   4W + 3 * 10 = 2 * (2H + S)    so    W = H + S/2 - 7.5 um
 
 The plan's estimate uses 24,000 placed cells at about 0.19 um^2 each (4,470
 um^2) and the ten macros (8 x 1,404 um^2 + 2 x 702 um^2 = 12,640 um^2). That
@@ -1233,64 +1315,96 @@ outside, they would have placed a bank near 30,000 cells and the engine near
 Placed size
 -----------
 
-The routed levels of the release run r20 hold the cells below, without taps, fill and
-macros. Each kind is counted from the final database by
+The routed levels of release 1.1 hold the cells below, without taps, fill and
+macros: the bank of run r24 and the top of run r25, which the release run
+rebuilt from the same commit. Each kind is counted from the final database by
 ``make cell-kinds-LEVEL``, which also tells the stage that added each cell.
+Release 1.0 (r20) is given beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 36 11 11 11 11 20
 
    * - Kind
-     - Bank
-     - Top
+     - Bank r20
+     - Bank 1.1
+     - Top r20
+     - Top 1.1
      - Added by
    * - Logic, with gates remapped by repair
      - 13,863
+     - 13,894
      - 16,728
-     - synthesis, placement
+     - 16,772
+     - synthesis, placement, clock tree
    * - Flops
      - 5,721
+     - 5,721
+     - 7,340
      - 7,340
      - synthesis
    * - Clock gates
      - 18
+     - 22
+     - 102
      - 102
      - synthesis
    * - Clock buffers, memory clock drivers
      - 412
+     - 462
      - 538
+     - 820
      - clock tree
    * - Hold buffers
      - 940
+     - 126
      - 2,387
+     - 2,146
      - clock tree, global route, ECO
    * - Timing repair buffers
      - 1,855
+     - 1,920
      - 6,138
-     - placement, clock tree
+     - 3,162
+     - placement, clock tree, global route
    * - Repeaters for slew and load
      - 16
+     - 18
      - 318
+     - 2,667
      - placement, global route, ECO
    * - Port buffers
      - 440
+     - 439
      - 629
+     - 647
      - placement, global route
    * - Tie cells
      - 68
+     - 68
      - 5
+     - 4
      - synthesis
    * - Total
      - 23,333
+     - 22,670
      - 34,185
+     - 33,660
      -
 
-The engine therefore places 8 x 23,333 + 34,185 = 220,849 cells against the
-plan's 211,000 (8 x 24,000 + 19,000). The bank lies 667 cells under its
-estimate. The excess is the top's. Its own logic synthesizes to 24,235 cells
-against the 19,000 planned, and placement adds 6,112 timing repair buffers, 5,981 of
-them in the spine and the rest in the channels. The top's cells by unit at synthesis, each
+The engine therefore places 8 x 22,670 + 33,660 = 215,020 cells, against
+220,849 in release 1.0 and the plan's 211,000 (8 x 24,000 + 19,000). The
+hold buffers went at their causes (run records r21 to r25). The top's
+timing-driven placement now repairs its final placement only, and its
+buffers carry the repeaters' names. The top's repair buffers and repeaters
+together came down from 6,456 to 5,829, against the 3,187 that their
+routed wires need at the optimum repeater spacing
+(``make repair-groups-mqe_engine``). The top's clock tree grew from 538 to 820
+buffers, because the bank's tree came out deeper (run r24) and the top
+balances the bank's clock pins against it.
+
+The top's own logic still synthesizes to 24,235 cells against the 19,000
+planned. The top's cells by unit at synthesis, each
 unit synthesized with the other units as black boxes (``make synth-units``),
 are:
 
@@ -1323,7 +1437,7 @@ are:
 The fan-out's sixteen queue entries of a 128-bit series entry and the window's
 32 acknowledgment slots with their result notes are flops that the plan's
 19,000 did not count in full. The planned size is therefore corrected to about
-23,300 placed cells a bank and 34,200 at the top, 221,000 for the engine, with
+22,700 placed cells a bank and 33,700 at the top, 215,000 for the engine, with
 ``BOOK_LEVELS`` at 4. Nothing is padded and no function is cut to reach a
 size.
 
@@ -1346,6 +1460,65 @@ drops of the two levels add on the path from the bumps to a bank's cells. At
 each 256x128 macro draws 2.5 mW and each 256x64 macro 1.5 mW, 23 mW a bank
 (about 37 mA at 0.63 V) and 184 mW for the engine's 80 macros. The logic's
 share comes from the activity of the sustained workload run.
+
+Sign-off measures the workload's power at TT on each final netlist, and
+``make power-groups-LEVEL`` sums it by kind of cell and by unit. Sign-off
+adds the 23 mW above to what the macros' own views draw, and counts each bank
+of the engine at the bank's own figure. A bank on the workload, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Release 1.0 (r20)
+     - Release 1.1 (r27)
+     - Change
+   * - Memories, own views
+     - 25.646
+     - 18.148
+     - -7.498
+   * - Memories, the 23 mW for IR analysis
+     - 23.000
+     - 23.000
+     -
+   * - Registers
+     - 2.812
+     - 2.883
+     - +0.071
+   * - Clock network
+     - 1.853
+     - 1.848
+     - -0.005
+   * - Logic
+     - 0.851
+     - 0.920
+     - +0.069
+   * - Timing repair buffers
+     - 0.869
+     - 0.899
+     - +0.030
+   * - Hold buffers
+     - 0.042
+     - 0.004
+     - -0.038
+   * - Port buffers
+     - 0.036
+     - 0.042
+     - +0.006
+   * - Bank
+     - 55.108
+     - 47.744
+     - -7.364
+
+The memories' views charge their clock pin on every edge, enabled or not. The
+book and index macros are enabled on nearly every cycle of the workload, but a
+slot macro is read or written only for the entries of its way, under half of
+the cycles in all. Release 1.1 gates each slot macro's clock with its chip
+enable (see RTL freeze), which takes the four slot macros from 10.2 to 2.7 mW.
+The logic, registers and clock network draw under 6 mW a bank, and the rest
+of the registers that load with no clock gate were found to draw about 0.6 mW
+over the whole engine, too little to call for a change of the RTL.
 
 SLVT
 ----
@@ -1401,5 +1574,16 @@ The outlines that the 52% starting utilization of the partition gives are
 goals on ``die_area_um2``: at most 30,530 um2 for the bank and 323,880 um2 for
 the top.
 
-After the freeze only the layout flow changed (runs r10 to r18). No report
-called for a change of the RTL.
+After the freeze the layout flow changed (runs r10 to r18) with the RTL
+left alone. Release 1.1 made one change of the RTL, with the same function.
+The workload's power by group (``make power-groups-mqe_bank`` on release 1.0)
+put 25.6 mW of a bank's 55.1 mW into the macros' own views, and the macro
+clock pin takes its energy on every edge whatever the chip enable is. The
+line that called for the change was the slot macros' enable activity on the
+workload, ``g_slot[0].u_slot.u_macro/ce_in {1.76e+08 0.449}``, with 0.44 for
+``g_slot[1]`` and 0 for ``g_slot[2]`` and ``g_slot[3]``. The memory wrapper
+therefore takes a ``CLOCK_GATE`` parameter and a ``scan_en`` input, and the
+slot macros are clocked through ``mqe_clock_gate`` on their chip enable. The
+wrapper's single-port assertion stays on the free clock. Equivalence of the
+synthesized bank with its RTL and every bench of both levels passed on the
+change.

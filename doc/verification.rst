@@ -139,6 +139,19 @@ design.
   one core cycle earlier after a reset, which the asynchronous crossing already
   allows.
 
+Release 1.1 changed the memory wrapper, which moved the draw. The bank's
+sign-off on commit 15c29a6 (run r27) caught 29 of 30 and 18 of 20 (one control
+mutant proved equivalent). Its new survivor is below. The benches
+and the model are locked in this release, so no test was added for it.
+
+* ``mqe_bank``, the valid and hit terms of ``g_slot[2].slot_read_enable``
+  stuck at 1: slot macro 2 is read whenever S2's way field holds 2, and the
+  data of a read without a hit is never used. An extra read meets a write of
+  the same slot only if a write of way 2 in S3 falls in a cycle where S2 still
+  holds way 2 without a valid entry. The single-port assertion would stop the
+  bench there, but no run of the benches produced that cycle. A test that
+  writes way 2 right behind an idle S2 that last held way 2 would catch it.
+
 Own checks of the netlists
 ==========================
 

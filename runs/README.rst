@@ -273,6 +273,61 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 23,333 and 34,185
      - 446.9 mW engine, IR 0.91%
+   * - r21
+     - e347f98 and working tree
+     - both
+     - routed with ECO and GDS; hold repair of failing ends only, gated slot macros, first bank minimum budgets, ingress lead on the late arrival; bank slack, clocks and electrical checks passed
+     - bank +0.052
+     - 0
+     - bank +0.010
+     - not read
+     - not run
+     - 23,177 and 33,281
+     - bank not run
+   * - r22
+     - e347f98 and working tree
+     - mqe_bank
+     - routed with ECO; 20 ps entry budget, tree hold margin 10 ps
+     - +0.017 (flow)
+     - 0
+     - +0.006 (flow)
+     - not read
+     - not run
+     - 22,857
+     - not run
+   * - r23
+     - aa4c0fc
+     - both
+     - routed with ECO and GDS; budgets from slack, mid-point leads; bank sign-off with --record failed its outline goal (30,540 um2)
+     - bank +0.035, top +0.053 (flow)
+     - 0
+     - bank +0.005, top +0.004 (flow)
+     - not read
+     - bank 0 judged
+     - 22,710 and 31,385
+     - bank 47.4 mW
+   * - r24
+     - 0694c50
+     - both
+     - routed with ECO and GDS; frozen bank outline; top tree deeper, 3,560 hold buffers; release run stopped during synthesis
+     - bank +0.019, top +0.060 (flow)
+     - 0
+     - bank +0.006, top +0.003 (flow)
+     - not read
+     - not run
+     - 22,670 and 35,188
+     - not run
+   * - r25
+     - a34f0f0
+     - mqe_engine
+     - routed with ECO and GDS; hung clock gates share one tree net a group
+     - +0.056 (flow)
+     - 0
+     - +0.002 (flow)
+     - not read
+     - not run
+     - 33,660
+     - not run
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -282,4 +337,6 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r13_top_route_margin.rst``, ``r14_no_route_repair.rst``,
 ``r15_first_record.rst``, ``r16_top_wire_values.rst``,
 ``r17_recorded_signoff.rst``, ``r18_final_record.rst``, ``r19_interrupted_release.rst``,
-``r20_release.rst``.
+``r20_release.rst``, ``r21_hold_at_cause.rst``, ``r22_bank_budget_20.rst``,
+``r23_budgets_and_leads.rst``, ``r24_frozen_outline.rst``,
+``r25_shared_gate_nets.rst``.

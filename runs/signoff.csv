@@ -4,19 +4,19 @@ mqe_bank,bench_bank_series_per_kcycle,499
 mqe_bank,bench_series_spacing_cycles,4
 mqe_bank,bench_workload_end_ns,17532
 mqe_bank,bench_workload_start_ns,428
-mqe_bank,cell_area_um2,3635.9
+mqe_bank,cell_area_um2,3585.64
 mqe_bank,core_area_um2,29757.8
 mqe_bank,die_area_um2,30528.1
 mqe_bank,excepted_endpoints,140
 mqe_bank,exceptions,10
-mqe_bank,hold_slack_ns,0.014747
+mqe_bank,hold_slack_ns,0.004034
 mqe_bank,max_delays_ns,11.111
 mqe_bank,period_ns,1.111
-mqe_bank,power_mw,55.1084
-mqe_bank,setup_slack_ns,0.026838
-mqe_bank,synth_cells,19703
-mqe_bank,timed_endpoints,25766
-mqe_bank,wire_length_um,322076
+mqe_bank,power_mw,47.7442
+mqe_bank,setup_slack_ns,0.053657
+mqe_bank,synth_cells,19745
+mqe_bank,timed_endpoints,25774
+mqe_bank,wire_length_um,344845
 mqe_engine,bench_engine_series_per_kcycle,1939
 mqe_engine,cell_area_um2,5204.51
 mqe_engine,core_area_um2,318468
