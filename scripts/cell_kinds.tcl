@@ -51,23 +51,7 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
+source [file join [file dirname [info script]] inst_nets.tcl]
 
 # Clock network: buffers and inverters reached from the clock ports
 # through buffers, inverters and clock gates
@@ -209,20 +193,6 @@ foreach inst [$block getInsts] {
 }
 proc overlaps {box other} {
   return [expr {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return "NULL"
 }
 
 if {[llength $global_route_buffers]} {

@@ -294,37 +294,7 @@ proc sequential {inst} {
   return [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} [[$inst getMaster] getName]]
 }
 
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return "NULL"
-}
+source [file join [file dirname [info script]] inst_nets.tcl]
 
 proc is_bterm {object} {
   return [string match *dbBTerm* $object]

@@ -145,16 +145,14 @@ proc register_below {inst} {
 # that brings the measured pin closest to the target arrival is kept.
 set ::buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set ::taken_leaves {}
-proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene slow} {basis late} {nets {}}} {
+# The leaf net of the tree under root_name whose driver is nearest the point,
+# passing over the leaves already taken when skip_taken is 1; NULL if none
+proc nearest_leaf {root_name pin_x pin_y skip_taken} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [center_of [$iterm getBBox]] pin_x pin_y
-
   set leaf "NULL"
   set best_distance 0
   foreach net [leaf_nets [$block findNet $root_name]] {
-    if {[$net getName] in $::taken_leaves} {
+    if {$skip_taken && [$net getName] in $::taken_leaves} {
       continue
     }
     lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
@@ -164,16 +162,19 @@ proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene s
       set best_distance $distance
     }
   }
+  return $leaf
+}
+
+proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene slow} {basis late} {nets {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [center_of [$iterm getBBox]] pin_x pin_y
+
+  set leaf [nearest_leaf $root_name $pin_x $pin_y 1]
   # Every leaf taken: the nearest one serves twice
   if {$leaf eq "NULL"} {
-    foreach net [leaf_nets [$block findNet $root_name]] {
-      lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$leaf eq "NULL" || $distance < $best_distance} {
-        set leaf $net
-        set best_distance $distance
-      }
-    }
+    set leaf [nearest_leaf $root_name $pin_x $pin_y 0]
   }
   if {$leaf eq "NULL"} {
     utl::error FLW 961 "No leaf net of $root_name for $inst_name/$pin_name."
