@@ -1316,8 +1316,8 @@ Placed size
 -----------
 
 The routed levels of release 1.1 hold the cells below, without taps, fill and
-macros: the bank of run r24 and the top of run r25, which the release run
-rebuilt from the same commit. Each kind is counted from the final database by
+macros, as built in run r28 and again, to the same cell, in the release run
+r29. Each kind is counted from the final database by
 ``make cell-kinds-LEVEL``, which also tells the stage that added each cell.
 Release 1.0 (r20) is given beside them.
 
@@ -1359,7 +1359,7 @@ Release 1.0 (r20) is given beside them.
      - 940
      - 126
      - 2,387
-     - 2,146
+     - 2,258
      - clock tree, global route, ECO
    * - Timing repair buffers
      - 1,855
@@ -1389,10 +1389,10 @@ Release 1.0 (r20) is given beside them.
      - 23,333
      - 22,670
      - 34,185
-     - 33,660
+     - 33,772
      -
 
-The engine therefore places 8 x 22,670 + 33,660 = 215,020 cells, against
+The engine therefore places 8 x 22,670 + 33,772 = 215,132 cells, against
 220,849 in release 1.0 and the plan's 211,000 (8 x 24,000 + 19,000). The
 hold buffers went at their causes (run records r21 to r25). The top's
 timing-driven placement now repairs its final placement only, and its
