@@ -18,16 +18,16 @@ mqe_bank,synth_cells,19745
 mqe_bank,timed_endpoints,25774
 mqe_bank,wire_length_um,344845
 mqe_engine,bench_engine_series_per_kcycle,1939
-mqe_engine,cell_area_um2,5204.51
+mqe_engine,cell_area_um2,5157.56
 mqe_engine,core_area_um2,318468
 mqe_engine,die_area_um2,323879
 mqe_engine,excepted_endpoints,1056
 mqe_engine,exceptions,15
-mqe_engine,hold_slack_ns,0.012262
+mqe_engine,hold_slack_ns,0.001237
 mqe_engine,max_delays_ns,11.111
 mqe_engine,period_ns,1.111
-mqe_engine,power_mw,446.905
-mqe_engine,setup_slack_ns,0.111446
+mqe_engine,power_mw,388.463
+mqe_engine,setup_slack_ns,0.057748
 mqe_engine,synth_cells,24235
 mqe_engine,timed_endpoints,33426
-mqe_engine,wire_length_um,871070
+mqe_engine,wire_length_um,911928
