@@ -79,10 +79,21 @@ export TREE_CLOCK_LEADS       = u_ingress.u_*_gate.u_icg 15 u_report_merge.u_out
 # missed by 4 ps.
 export HOLD_SLACK_MARGIN      = -0.5
 
-# The ECO keeps 6 ps in hand on extracted wires. Timed flat with the banks'
+# The ECO keeps 8 ps in hand on extracted wires. Timed flat with the banks'
 # own clock networks, the top's tree reads a little differently, and with 3 ps
 # the in_ paths into the west registers missed hold by 1.3 ps at FF (r25).
-export ECO_HOLD_MARGIN        = 6
+# With 6 ps, an in_ path whose wires the ECO had routed again missed sign-off
+# by 0.001 ps, since sign-off's extraction read it 5 ps tighter.
+export ECO_HOLD_MARGIN        = 8
+
+# The bank's timing view reads its outputs 40 to 57 ps later at SS and FF than
+# flat timing with the bank's netlist does, and in r28 three paths from the
+# banks' rpt_ and res_ outputs missed hold flat by up to 7.8 ps while the top
+# met it on the views. The ECO judges hold with the view arcs of the banks
+# derated on early paths. At 0.8 (about 48 ps at FF) one path still missed
+# flat by 4.6 ps, with a gap of 55 ps between the view and flat timing; 0.75
+# takes about 60 ps at FF.
+export ECO_BLOCK_EARLY_DERATE = mqe_bank 0.75
 
 # Global route: removal at the reset synchronizers against the shift
 # budget before it, and a buffer at every port that meets logic after the

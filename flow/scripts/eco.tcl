@@ -6,7 +6,30 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The constraints go on as loaded, before the partitions' derate below
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 set block [ord::get_db_block]
+
+# A partition's timing view gives one clock-to-output table for early and late
+# paths. Timed flat with the partition's own netlist, its outputs reach the
+# top's registers 40 to 57 ps earlier at SS and FF than the view says (r28),
+# so hold is judged here with an early derate on the view arcs of the
+# partition instances: ECO_BLOCK_EARLY_DERATE = MASTER FACTOR
+if {[info exists ::env(ECO_BLOCK_EARLY_DERATE)] && $::env(ECO_BLOCK_EARLY_DERATE) ne ""} {
+  lassign $::env(ECO_BLOCK_EARLY_DERATE) block_master block_derate
+  set block_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      lappend block_cells [$inst getName]
+    }
+  }
+  if {![llength $block_cells]} {
+    utl::error FLW 973 "No instance of $block_master for ECO_BLOCK_EARLY_DERATE."
+  }
+  set_timing_derate -early -cell_delay $block_derate [get_cells $block_cells]
+  utl::info FLW 974 "Early derate $block_derate on the view arcs of [llength $block_cells] $block_master instances."
+}
 
 # Hold slack to keep in hand on extracted wires, in ps
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
@@ -70,6 +93,13 @@ if {[dict get $before hold] + [dict get $before slew] + [dict get $before capaci
   repair_design -verbose
   restore_cases
   repair_timing -hold -hold_margin $hold_margin -verbose
+  # Hold buffers at the end of a long wire can break the slew limit: where
+  # the partitions are derated, slew and load are mended once more
+  if {[info exists block_derate]} {
+    unset_case_analysis [all_inputs]
+    repair_design -verbose
+    restore_cases
+  }
 
   # Only new and resized cells move in legalization
   set locked {}
@@ -116,4 +146,3 @@ if {[dict get $before hold] + [dict get $before slew] + [dict get $before capaci
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
