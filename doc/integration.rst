@@ -75,8 +75,10 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The restricted cell list binds synthesis, repair, clock tree and
 ECO at both levels, and a chip-level ECO inside the engine must use it too.
 
-The figures below come from the release run r20, commit 214f730. Its audit
-found 0 banned instances among 23,343 in the bank and 34,193 in the engine.
+The figures below come from the release run r31, commit 44b2271 (the port
+figures from ``make model-ports-mqe_engine`` on a build of the same layout).
+Its audit found 0 banned instances among 22,680 in the bank and 34,048 in
+the engine.
 
 Engine abstract
 ---------------
@@ -123,7 +125,7 @@ every arc, while the chip's own clock driver is applied to the model's tables.
 
 The model counts every figure from the clock edge at the clock port, so clock
 latency is folded into the arcs. In the slow model, ``core_clk`` reaches the
-registers 448 to 608 ps after the port (rising edge, ideal slew at the port),
+registers 539 to 705 ps after the port (rising edge, ideal slew at the port),
 which makes setup at the ``core_clk`` inputs negative and hold large. The
 model holds this spread as the clock's minimum and maximum tree path, for the
 chip's tree builder to balance against.
@@ -138,14 +140,21 @@ it. The comparison below is timed that way.
 What the model leaves out:
 
 - The engine's register to register paths, of which it keeps a minimum
-  period of ``core_clk`` (1,001 ps at SS, 691 ps at TT, 543 ps at FF) and of
-  ``ring_clk`` (1,248 ps, 856 ps and 638 ps).
+  period of ``core_clk`` (1,006 ps at SS, 733 ps at TT, 579 ps at FF) and of
+  ``ring_clk`` (1,457 ps, 1,025 ps and 778 ps).
 - Scan shift, since it is written from the functional constraints. Shift is
   timed flat with the shift constraints below.
 - Hold on ``core_rst_n`` and ``ring_rst_n``, which the constraints declare
-  false. Each reset keeps a setup arc against its clock (-53.3 ps for
+  false. Each reset keeps a setup arc against its clock (-65.7 ps for
   ``core_rst_n`` at SS), where the engine's constraints bound the reset path
   to one period without clock latency.
+- Early clock-to-output. Each arc has one table for early and late paths.
+  The bank's view, written the same way, gives ``rpt_data[16]`` at FF 238 ps
+  after the bank's clock pin where the bank's netlist gives 219 ps, and the
+  top met hold on the views by 40 to 57 ps more than flat timing did (run
+  r28). The engine's own model may read its outputs late in the same way,
+  so hold at the chip's registers behind the engine's outputs should be
+  timed with the engine's netlists, or with that margin.
 - The exceptions between ``core_clk`` and ``ring_clk``, which the writer
   drops. They bound the crossings inside the engine, which the model does not
   hold anyway.
@@ -170,65 +179,65 @@ at the port (ps):
    * - ``in_valid``
      - core
      - setup, hold
-     - -195.2, 439.6
-     - -195.2, 439.6
+     - -269.8, 599.5
+     - -269.8, 599.5
    * - ``in_data[255]``
      - core
      - setup, hold
-     - -267.1, 441.0
-     - -267.1, 441.0
+     - -342.4, 526.0
+     - -342.4, 526.0
    * - ``in_ready``
      - core
      - clock to output, late and early
-     - 998.1, 796.6
-     - 997.1, 797.2
+     - 1154.5, 854.5
+     - 1154.6, 854.7
    * - ``ack_data[95]``
      - core
      - clock to output
-     - 969.9, 822.7
-     - 968.2, 822.7
+     - 1092.6, 936.3
+     - 1092.3, 936.5
    * - ``ack_ready``
      - core
      - setup, hold
-     - -190.0, 448.6
-     - -190.0, 448.6
+     - -262.6, 540.9
+     - -262.6, 540.9
    * - ``rpt_data[127]``
      - core
      - clock to output
-     - 933.5, 794.8
-     - 932.7, 794.9
+     - 964.9, 829.5
+     - 964.7, 829.6
    * - ``rpt_ready``
      - core
      - setup, hold
-     - -174.5, 466.7
-     - -174.5, 466.7
+     - -220.8, 557.5
+     - -220.8, 557.5
    * - ``ring_in_data[0]``
      - ring
      - setup, hold
-     - 25.8, 193.8
-     - 25.8, 193.8
+     - -73.5, 285.3
+     - -73.5, 285.3
    * - ``ring_out_data[0]``
      - ring
      - clock to output
-     - 634.1, 539.8
-     - 633.9, 540.1
+     - 631.1, 530.5
+     - 631.0, 530.8
    * - ``scan_in[0]``
      - core
      - setup, hold
-     - -277.6, 420.4
-     - -277.6, 420.4
+     - -399.0, 572.5
+     - -399.0, 572.5
    * - ``scan_out[5]``
      - ring
      - clock to output
-     - 874.9, 754.8
-     - 874.1, 755.3
+     - 672.6, 556.7
+     - 672.7, 557.0
    * - ``core_rst_n``
      - core
      - setup, hold
-     - -53.3, none
-     - -53.3, 382.5
+     - -65.7, none
+     - -65.7, 500.1
 
-Where both have a figure they agree within 1.7 ps. Every difference above
+Where both have a figure they agree within 0.7 ps. Every difference above
 0.1 ps is in a clock-to-output arc, which the model interpolates from its
 tables. The full
 list of 23 ports is in ``build/mqe_engine/backend/model_ports/comparison.txt``.

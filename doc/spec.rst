@@ -1316,8 +1316,7 @@ Placed size
 -----------
 
 The routed levels of release 1.1 hold the cells below, without taps, fill and
-macros, as built in run r28 and again, to the same cell, in the release run
-r29. Each kind is counted from the final database by
+macros, as built in the release run r31 (commit 44b2271). Each kind is counted from the final database by
 ``make cell-kinds-LEVEL``, which also tells the stage that added each cell.
 Release 1.0 (r20) is given beside them.
 
@@ -1359,7 +1358,7 @@ Release 1.0 (r20) is given beside them.
      - 940
      - 126
      - 2,387
-     - 2,258
+     - 2,524
      - clock tree, global route, ECO
    * - Timing repair buffers
      - 1,855
@@ -1371,7 +1370,7 @@ Release 1.0 (r20) is given beside them.
      - 16
      - 18
      - 318
-     - 2,667
+     - 2,669
      - placement, global route, ECO
    * - Port buffers
      - 440
@@ -1389,19 +1388,30 @@ Release 1.0 (r20) is given beside them.
      - 23,333
      - 22,670
      - 34,185
-     - 33,772
+     - 34,040
      -
 
-The engine therefore places 8 x 22,670 + 33,772 = 215,132 cells, against
+The engine therefore places 8 x 22,670 + 34,040 = 215,400 cells, against
 220,849 in release 1.0 and the plan's 211,000 (8 x 24,000 + 19,000). The
-hold buffers went at their causes (run records r21 to r25). The top's
+bank's hold buffers went at their causes (run records r21 to r25). The
+top's went from 1,823 to 334 after its input ports, but it holds 2,524 in
+all: its ECO judges the paths from the banks with their view arcs derated,
+since flat timing reads the banks' outputs 40 to 57 ps earlier than their
+views (runs r28 and r30), and its tree stage pads the report merge's hops
+on estimates about 35 ps tighter than extraction (run r25). The top's
 timing-driven placement now repairs its final placement only, and its
 buffers carry the repeaters' names. The top's repair buffers and repeaters
-together came down from 6,456 to 5,829, against the 3,187 that their
-routed wires need at the optimum repeater spacing
-(``make repair-groups-mqe_engine``). The top's clock tree grew from 538 to 820
-buffers, because the bank's tree came out deeper (run r24) and the top
-balances the bank's clock pins against it.
+together came down from 6,456 to 5,831, against the 3,186 that their
+routed wires need at the optimum repeater spacing and the 990 that they need
+at the slew limit (``make repair-groups-mqe_engine``, run r31). Of the
+5,831, 2,678 are slew and load repeaters, which also buffer the fan-out of
+the queue and control nets (5,656 loads on the parse-to-queue nets, 7,446 on
+``scan_en``), and 3,153 are setup rebuffers of the placement's timing
+repair. The saving came from the placement repair pricing the top's long
+wires at the M4 and M5 values they are routed on, and from timing-driven
+placement keeping only its repair on the final placement (run r23). The
+top's clock tree grew from 538 to 820 buffers, because the bank's tree came
+out deeper (run r24) and the top balances the bank's clock pins against it.
 
 The top's own logic still synthesizes to 24,235 cells against the 19,000
 planned. The top's cells by unit at synthesis, each

@@ -152,6 +152,13 @@ and the model are locked in this release, so no test was added for it.
   bench there, but no run of the benches produced that cycle. A test that
   writes way 2 right behind an idle S2 that last held way 2 would catch it.
 
+The record run r28 (commit f8958e3) and the release run r31 of release 1.1
+(commit 44b2271) caught 29 of 30 and 18 of 20 in the bank, whose three survivors are the slot
+read enable above and the ``mqe_ring_commit`` and ``mqe_bank_clear`` mutants
+of the first list, and 28 of 30 and 18 of 20 in the engine, whose four
+survivors are the ``mqe_ack_seq``, ``mqe_bank_entry_pipe``, ``mqe_ring_node``
+and ``mqe_bank_input`` mutants of the first list.
+
 Own checks of the netlists
 ==========================
 
