@@ -328,6 +328,72 @@ corner. Cells count placed standard cells without taps and fill.
      - not run
      - 33,660
      - not run
+   * - r26
+     - a34f0f0
+     - both
+     - release run refused by the sign-off command before any check (``--release`` with ``--record``)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not counted
+     - not run
+   * - r27
+     - 15c29a6
+     - both
+     - bank: whole sign-off with ``--record``, SIGNOFF PASS; top: routed, flat timing of the function mode, sign-off cut off with the machine
+     - bank +0.054, top +0.040 (flat, SS)
+     - 0
+     - bank +0.004, top +0.002 (flat, FF)
+     - not read
+     - bank 0 judged
+     - 22,670 and 33,772
+     - bank 47.7 mW
+   * - r28
+     - f8958e3
+     - both
+     - built from an empty build folder; whole sign-off of both levels with ``--record``, SIGNOFF PASS at both; own checks: flat timing missed hold (func FF -0.0078, SS -0.0019 ns), the rest met
+     - bank +0.054, top +0.058
+     - 0
+     - bank +0.004, top +0.001
+     - bank 120 edges, top 115 edges over derated capacity
+     - 0 judged
+     - 22,670 and 33,772
+     - 388.5 mW engine, IR 0.79%
+   * - r29
+     - 7f6530d
+     - both
+     - two release runs, stopped: the first in a clone without the locked files beside it (bank SIGNOFF PASS with ``lock`` not applicable), the second in its build when r28's flat timing missed
+     - bank +0.054
+     - 0
+     - bank +0.004
+     - as r28
+     - bank 0 judged
+     - 22,670 and 33,772
+     - bank 47.7 mW
+   * - r30
+     - 7f6530d and working tree
+     - mqe_engine
+     - three ECO trials with the banks' view arcs derated early (0.8 at 6 ps, 0.8 at 8 ps, 0.75 at 8 ps); top's parasitics, slack and electrical checks; flat timing met with 0.75
+     - top +0.056
+     - 0
+     - top +0.002, flat +0.0023
+     - not read
+     - not run
+     - 33,780, not counted, 34,040
+     - not run
+   * - r31
+     - 44b2271
+     - both
+     - release run from a clean clone beside the locked files, SIGNOFF PASS with the release bars at both levels; own checks all met; hand-off
+     - bank +0.054, top +0.056
+     - 0
+     - bank +0.004, top +0.002
+     - bank 120 edges, top 115 edges over derated capacity
+     - 0 judged
+     - 22,670 and 34,040
+     - 388.5 mW engine, IR 0.79%
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -339,4 +405,7 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r17_recorded_signoff.rst``, ``r18_final_record.rst``, ``r19_interrupted_release.rst``,
 ``r20_release.rst``, ``r21_hold_at_cause.rst``, ``r22_bank_budget_20.rst``,
 ``r23_budgets_and_leads.rst``, ``r24_frozen_outline.rst``,
-``r25_shared_gate_nets.rst``.
+``r25_shared_gate_nets.rst``, ``r26_release_refused.rst``,
+``r27_record_cut_off.rst``, ``r28_record.rst``,
+``r29_stopped_releases.rst``, ``r30_eco_derate.rst``,
+``r31_release.rst``.
