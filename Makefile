@@ -37,7 +37,9 @@ help:
 	@echo "make sdc-LEVEL     stand-alone constraints of each mode and corner (build/LEVEL/final/LEVEL_MODE_CORNER.sdc)"
 	@echo "make check-sdc-LEVEL  the stand-alone constraints against the router's written ones"
 	@echo "make test-check-sdc   the constraints check must fail on a wrong and a missing port budget"
-	@echo "make model-ports-mqe_engine  the engine's slow timing view beside its routed database, port by port"
+	@echo "make bound-views-LEVEL  the level's timing views moved to the safe side of its routed netlist"
+	@echo "make port-arcs     every port arc of both levels' views against their netlists, SS FF TT"
+	@echo "make test-port-arcs  the port-arc comparison must fail on a view with an early arc"
 	@echo "make handoff       every hand-off view of both levels (build/handoff)"
 	@echo "make images        pictures of both routed levels in runs/images"
 
@@ -154,20 +156,153 @@ signoff:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mqe_engine.toml
 	$(MAKE) --no-print-directory own-checks
 
+# Timing views bounded by the routed netlist, and the comparison of every
+# port arc. A session in sta times one level at one corner from one source:
+# "netlist" is the routed netlist with its parasitics (the engine flat, with
+# its banks), "raw" the view as the router writes it, "view" the bounded
+# view. Each figure is taken at every port bit, edge of its data, output load
+# in ARC_LOADS (fF) and clock slew in ARC_SLEWS (ps); scripts/port_arcs.tcl.
+ARC_CORNERS        := SS FF TT
+ARC_JUDGED_CORNERS := SS FF
+ARC_LIMIT_PS       := 20
+ARC_GUARD_PS       := 0.5
+ARC_LOADS          := 0.5 4 16
+ARC_SLEWS          := 5 40
+ARC_JOBS           ?= 6
+VIEW_NAME.SS := slow
+VIEW_NAME.FF := fast
+VIEW_NAME.TT := typical
+# The derates that the level above gives the view's arcs: the top's own
+ARC_EARLY_DERATE := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\) -cell_delay$$/\1/p' constraints/mqe_engine_func.sdc)
+ARC_LATE_DERATE  := $(shell sed -n 's/^set_timing_derate -late \([0-9.]*\) -cell_delay$$/\1/p' constraints/mqe_engine_func.sdc)
+
+# A session of level $(1) at corner $(2) in the folder $(3), with the
+# settings $(4) that name the source
+define arc_session
+mkdir -p $(3) && \
+LEVEL=$(1) MODE=func CORNER=$(2) WORK_DIR=$(3) SDC=constraints/$(1)_func.sdc ROUTER_SDC=$($(1)_RESULTS)/6_final.sdc \
+  LIBERTY_LIST=$(LIBRARY_DIR)/liberty_$(2).txt MACRO_LIBERTY='$(SRAM_LIBS)' ARC_TABLE=$(3)/arcs.tsv \
+  ARC_LOADS='$(ARC_LOADS)' ARC_SLEWS='$(ARC_SLEWS)' $(4) \
+  timeout $(OWN_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(3)/session.log 2>&1; \
+echo $$? > $(3)/status
+endef
+
+# Sources: the router's netlist and parasitics, sign-off's where it has run,
+# and a view, whose ports are read from the router's netlist
+router_source = NETLIST=$($(1)_RESULTS)/6_final.v SPEF=$($(1)_RESULTS)/6_final_rcx.spef \
+  $(if $(filter mqe_engine,$(1)),BLOCK=mqe_bank BLOCK_NETLIST=$(mqe_bank_RESULTS)/6_final.v BLOCK_SPEF=$(mqe_bank_RESULTS)/6_final_rcx.spef)
+final_source = NETLIST=$(call final_netlist,$(1)) SPEF=$(call final_spef,$(1),$(2)) \
+  $(if $(filter mqe_engine,$(1)),BLOCK=mqe_bank BLOCK_NETLIST=$(call final_netlist,mqe_bank) BLOCK_SPEF=$(call final_spef,mqe_bank,$(2)))
+view_source = NETLIST=$($(1)_RESULTS)/6_final.v VIEW_LIB=$(2)
+
+# A folder's session must have ended with its table
+define arc_status
+code=$$(cat $(1)/status 2>/dev/null || echo none); \
+if [ "$$code" != 0 ]; then echo "port arcs: the session in $(1) could not run (status $$code)"; \
+  grep -v '^Warning' $(1)/session.log | tail -n 5; exit 1; fi
+endef
+
+# Bounded views: the router's views of each corner moved, port by port, to
+# the safe side of the routed netlist by ARC_GUARD_PS (scripts/view_arcs
+# bound). The views-LEVEL targets call this once the raw views are written.
+ARC_LEVELS := mqe_bank mqe_engine
+.PHONY: $(addprefix bound-views-,$(ARC_LEVELS))
+
+define BOUND_VIEWS_LEVEL
+$(BUILD)/$(1)/backend/bound_views/inputs.sha: FORCE
+	@scripts/content_stamp $$@ $$(foreach corner,$(ARC_CORNERS),$$($(1)_RESULTS)/$(1)_$$(VIEW_NAME.$$(corner)).lib) \
+	  $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final_rcx.spef $$($(1)_RESULTS)/6_final.sdc \
+	  $(if $(filter mqe_engine,$(1)),$$(mqe_bank_RESULTS)/6_final.v $$(mqe_bank_RESULTS)/6_final_rcx.spef) \
+	  constraints/$(1)_func.sdc scripts/port_arcs.tcl scripts/final_load.tcl scripts/boundary_spef scripts/view_arcs \
+	  -- loads='$(ARC_LOADS)' slews='$(ARC_SLEWS)' guard=$(ARC_GUARD_PS) derates=$(ARC_EARLY_DERATE),$(ARC_LATE_DERATE)
+
+$(BUILD)/$(1)/backend/bound_views/done: $(BUILD)/$(1)/backend/bound_views/inputs.sha $(DONT_USE_FILE)
+	@$$(MAKE) --no-print-directory -j $(ARC_JOBS) $$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$$(corner)-netlist bound-session-$(1)-$$(corner)-raw)
+	@mkdir -p $$($(1)_FINAL)
+	@for corner in $(ARC_CORNERS); do \
+	  folder=$(BUILD)/$(1)/backend/bound_views; \
+	  $$(call arc_status,$$$$folder/$$$$corner-netlist); $$(call arc_status,$$$$folder/$$$$corner-raw); \
+	  case $$$$corner in SS) name=slow;; FF) name=fast;; TT) name=typical;; esac; \
+	  scripts/view_arcs bound $$($(1)_RESULTS)/$(1)_$$$$name.lib $$$$folder/$$$$corner-raw/arcs.tsv \
+	    $$$$folder/$$$$corner-netlist/arcs.tsv --out $$$$folder/$(1)_$$$$name.lib \
+	    --early-derate $(ARC_EARLY_DERATE) --late-derate $(ARC_LATE_DERATE) --guard $(ARC_GUARD_PS) || exit 1; \
+	  cmp -s $$$$folder/$(1)_$$$$name.lib $$($(1)_FINAL)/$(1)_$$$$name.lib || \
+	    cp $$$$folder/$(1)_$$$$name.lib $$($(1)_FINAL)/$(1)_$$$$name.lib; \
+	done
+	@touch $$@
+
+bound-views-$(1): $(BUILD)/$(1)/backend/bound_views/done
+
+$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-netlist): bound-session-$(1)-%-netlist:
+	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-netlist,$$(call router_source,$(1)))
+
+$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-raw): bound-session-$(1)-%-raw:
+	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-raw,$$(call view_source,$(1),$$($(1)_RESULTS)/$(1)_$$(VIEW_NAME.$$*).lib))
+
+# The comparison of every port arc of the level's final views with its final
+# netlist and sign-off's parasitics where sign-off has run
+$(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-netlist): port-arcs-$(1)-%-netlist: $(DONT_USE_FILE)
+	@$$(call arc_session,$(1),$$*,$(OWN_DIR)/port-arcs/$(1)-$$*-netlist,$$(call final_source,$(1),$$*))
+
+$(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-view): port-arcs-$(1)-%-view: $(DONT_USE_FILE)
+	@$$(call arc_session,$(1),$$*,$(OWN_DIR)/port-arcs/$(1)-$$*-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$$*).lib))
+endef
+$(foreach level,$(ARC_LEVELS),$(eval $(call BOUND_VIEWS_LEVEL,$(level))))
+
+# Every port arc of both levels' final views against their netlists: no
+# figure on the optimistic side at SS and FF, and none more than
+# ARC_LIMIT_PS pessimistic; TT is shown for information. The worst of each
+# port and figure goes to $(OWN_DIR)/port-arcs/LEVEL_CORNER.tsv.
+.PHONY: port-arcs
+port-arcs:
+	@$(MAKE) --no-print-directory -j $(ARC_JOBS) $(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_CORNERS),port-arcs-$(level)-$(corner)-netlist port-arcs-$(level)-$(corner)-view))
+	@status=0; for level in $(ARC_LEVELS); do for corner in $(ARC_CORNERS); do \
+	  folder=$(OWN_DIR)/port-arcs; \
+	  for source in netlist view; do \
+	    code=$$(cat $$folder/$$level-$$corner-$$source/status 2>/dev/null || echo none); \
+	    if [ "$$code" != 0 ]; then echo "port_arcs $$level $$corner $$source: could not run (status $$code)"; \
+	      grep -v '^Warning' $$folder/$$level-$$corner-$$source/session.log | tail -n 5; status=1; continue 2; fi; \
+	  done; \
+	  if echo " $(ARC_JUDGED_CORNERS) " | grep -q " $$corner "; then limit="--limit $(ARC_LIMIT_PS)"; else limit=""; fi; \
+	  scripts/view_arcs compare $$folder/$$level-$$corner-view/arcs.tsv $$folder/$$level-$$corner-netlist/arcs.tsv \
+	    --level $$level --corner $$corner $$limit --table $$folder/$${level}_$$corner.tsv > $$folder/$${level}_$$corner.txt; \
+	  code=$$?; cat $$folder/$${level}_$$corner.txt; \
+	  if [ -z "$$limit" ]; then echo "  ($$corner for information, not judged)"; \
+	  elif [ $$code != 0 ]; then status=1; fi; \
+	done; done; \
+	echo "port-arcs: $$([ $$status = 0 ] && echo met || echo MISS)"; exit $$status
+
+# The comparison must fail on the bank's fast view with the clock-to-output
+# arcs of rpt_data[16] moved 30 ps earlier, and name that port
+.PHONY: test-port-arcs
+test-port-arcs: $(DONT_USE_FILE)
+	@mkdir -p $(TEST_DIR)/port-arcs
+	@python3 tests/cases/early_view_arc.py $(mqe_bank_FINAL)/mqe_bank_fast.lib 'rpt_data[16]' -30 $(TEST_DIR)/port-arcs/mqe_bank_fast.lib
+	@$(call arc_session,mqe_bank,FF,$(TEST_DIR)/port-arcs/view,$(call view_source,mqe_bank,$(CURDIR)/$(TEST_DIR)/port-arcs/mqe_bank_fast.lib))
+	@$(call arc_session,mqe_bank,FF,$(TEST_DIR)/port-arcs/netlist,$(call final_source,mqe_bank,FF))
+	@$(call arc_status,$(TEST_DIR)/port-arcs/view); $(call arc_status,$(TEST_DIR)/port-arcs/netlist)
+	@if scripts/view_arcs compare $(TEST_DIR)/port-arcs/view/arcs.tsv $(TEST_DIR)/port-arcs/netlist/arcs.tsv \
+	    --level mqe_bank --corner FF --limit $(ARC_LIMIT_PS) > $(TEST_DIR)/port-arcs/comparison.txt; then \
+	  cat $(TEST_DIR)/port-arcs/comparison.txt; echo "the port-arc comparison passed a view with an early arc"; exit 1; fi
+	@grep -E '^  OPTIMISTIC rpt_data\[16\] late (rise|fall)|^view_arcs' $(TEST_DIR)/port-arcs/comparison.txt
+	@grep -qE '^  OPTIMISTIC rpt_data\[16\] late (rise|fall) by [1-9][0-9]\.[0-9]+ ps' $(TEST_DIR)/port-arcs/comparison.txt || \
+	  { echo "the port-arc comparison did not name rpt_data[16]'s late arc"; exit 1; }
+	@echo "the port-arc comparison failed on the early arc, as it must"
+
 # Own sign-off checks of the final levels: what the sign-off command leaves out.
 # Netlists and parasitics come from the sign-off's export of each level where
 # it has run, else from the router's final files.
 OWN_DIR := $(BUILD)/own-checks
 OWN_JOBS ?= 3
 OWN_TIMEOUT ?= 40m
-OWN_CHECKS := flat-timing port-clocks slvt-share audit-final check-floorplan-final scan-shift-final xcheck-final
+OWN_CHECKS := flat-timing port-clocks port-arcs slvt-share audit-final check-floorplan-final scan-shift-final xcheck-final
 SLVT_MAX_PERCENT := 32
 TIMING_CORNERS := SS FF TT
 CLOCK_CORNERS := SS FF
 .PHONY: $(OWN_CHECKS)
 
 final_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v) $($(1)_RESULTS)/6_final.v)
-final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $($(1)_RESULTS)/6_final.spef)
+final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $($(1)_RESULTS)/6_final_rcx.spef)
 
 # A timer session of level $(1) in mode $(2) and corner $(3), with the script
 # $(4), in the folder $(5), and settings $(6) in place of the defaults; the
@@ -255,7 +390,7 @@ own-checks:
 	  echo "$$verdict, $$(( $$(date +%s) - start )) s, $(OWN_DIR)/$$check.log" | tee -a $(OWN_DIR)/summary.txt; \
 	done; \
 	echo >> $(OWN_DIR)/summary.txt; \
-	grep -hE '^(flat_timing|port_clocks) |: SLVT |banned instances|^scan shift: all|^control x: no|MISS$$' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) \
+	grep -hE '^(flat_timing|port_clocks|view_arcs) |: SLVT |banned instances|^scan shift: all|^control x: no|MISS$$' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) \
 	  >> $(OWN_DIR)/summary.txt; \
 	exit $$status
 
@@ -273,6 +408,18 @@ test-flat-timing: $(DONT_USE_FILE)
 	@grep -qE '^flat_timing func SS: setup WNS -[0-9.]+ .*: MISS$$' $(TEST_DIR)/flat-timing/session.log || \
 	  { echo "flat timing did not report the negative setup slack"; exit 1; }
 	@echo "flat timing failed on the tight clock, as it must"
+
+# A flat session must refuse to time nets that cross a bank's edge without
+# their wire: fed the crossing nets named after the banks' inner nets, whose
+# networks the timer drops, it stops and names them
+.PHONY: test-crossing-wires
+test-crossing-wires: $(DONT_USE_FILE)
+	@$(call timer_session,mqe_engine,func,FF,scripts/flat_timing.tcl,$(TEST_DIR)/crossing-wires,BOUNDARY_JOIN=$(CURDIR)/tests/cases/inner_named_boundary)
+	@grep -E 'cross the blocks|without wire' $(TEST_DIR)/crossing-wires/session.log
+	@[ "$$(cat $(TEST_DIR)/crossing-wires/status)" = 2 ] || { echo "flat timing ran on crossing nets without wire"; exit 1; }
+	@grep -qE '^crossing nets without wire: [^ ]' $(TEST_DIR)/crossing-wires/session.log || \
+	  { echo "flat timing did not name the crossing nets without wire"; exit 1; }
+	@echo "flat timing refused the crossing nets without wire, as it must"
 
 test-port-clocks: $(DONT_USE_FILE)
 	@mkdir -p $(TEST_DIR)/port-clocks
@@ -292,7 +439,7 @@ test-slvt-share: $(DONT_USE_FILE)
 test-audit-final: test-audit
 
 test-own-checks:
-	@status=0; for test in test-flat-timing test-port-clocks test-slvt-share test-audit-final test-check-floorplan-final; do \
+	@status=0; for test in test-flat-timing test-crossing-wires test-port-clocks test-port-arcs test-slvt-share test-audit-final test-check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$test || { echo "$$test: the check did not fail as it must"; status=1; }; \
 	done; exit $$status
 
@@ -319,7 +466,7 @@ handoff: backend views-mqe_engine sdc-mqe_bank sdc-mqe_engine
 	  cp $$final/$${level}_slow.lib $$final/$${level}_typical.lib $$final/$${level}_fast.lib $(HANDOFF)/ && \
 	  cp $$final/$${level}_func_*.sdc $$final/$${level}_shift_*.sdc $(HANDOFF)/ && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level.v && \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef || exit 1; \
+	  cp $$results/6_final_rcx.spef $(HANDOFF)/$$level.spef || exit 1; \
 	done
 	scripts/audit_cells $(DONT_USE_FILE) $(HANDOFF)/mqe_bank.v $(HANDOFF)/mqe_engine.v > $(HANDOFF)/audit.txt
 	@ls $(HANDOFF)

@@ -1,118 +1,145 @@
-# Setup and hold at the engine's inputs and clock to output at its outputs, from the routed database or from its timing model
+# Port arcs of a level at one corner, from its routed netlist with
+# parasitics (the engine flat, with its banks) or from its timing view: input
+# setup and hold, and early and late clock to output, for every port bit
 
-# Every figure counts from the clock edge at the clock port, as a model's arcs
-# do. Both sources are timed with the constraints that the model was written
-# from, less the port delays, the uncertainty and the resets' exceptions, and
-# with a delay of 0 at each port below. A port's slack then gives its figure.
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "port_arcs: $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
+# Every figure counts from the clock edge at the clock port, as a view's arcs
+# do. Both sources are timed alike: the mode's clocks, derates, case analysis,
+# loads and port exceptions, a driving cell on each data input, no
+# uncertainty, and a delay of 0 at each port against the clock that the
+# router's constraints give it. A port's slack then gives its figures.
 
-set source [setting ARC_SOURCE]
-set corner [setting VIEW_CORNER]
-set views_sdc [setting VIEWS_SDC]
-set netlist [setting NETLIST]
+source [file join [file dirname [info script]] final_load.tcl]
+
+set mode_sdc [setting SDC]
+set router_sdc [setting ROUTER_SDC]
 set table [setting ARC_TABLE]
+read_file constraints $mode_sdc
+read_file "port clocks" $router_sdc
 
-# A few ports of each interface, with the clock of the logic behind them
-set ports {
-  in_valid core_clk in_data[0] core_clk in_data[255] core_clk in_ready core_clk
-  ack_valid[0] core_clk ack_data[0] core_clk ack_data[95] core_clk ack_ready core_clk
-  rpt_valid core_clk rpt_data[0] core_clk rpt_data[127] core_clk rpt_ready core_clk
-  ring_in_valid ring_clk ring_in_data[0] ring_clk ring_in_ready ring_clk
-  ring_out_valid ring_clk ring_out_data[0] ring_clk
-  scan_in[0] core_clk scan_in[5] ring_clk scan_out[0] core_clk scan_out[5] ring_clk
-  core_rst_n core_clk ring_rst_n ring_clk
+# Joined lines of a constraints file
+proc sdc_lines {path} {
+  set channel [open $path]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  return [split $text \n]
 }
 
-if {$source eq "database"} {
-  foreach library [setting [string toupper $corner]_LIB_FILES] {
-    read_liberty $library
+# Each port's clocks, in the order the router's constraints give them
+set port_clocks {}
+foreach line [sdc_lines $router_sdc] {
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* \[get_ports \{([^\}]+)\}\]\s*$} $line -> clock port]} {
+    if {![dict exists $port_clocks $port] || $clock ni [dict get $port_clocks $port]} {
+      dict lappend port_clocks $port $clock
+    }
   }
-  read_db $::env(RESULTS_DIR)/6_final.odb
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-} elseif {$source eq "model"} {
-  # The model as one instance under a wrapper with the routed netlist's ports
-  set model [setting MODEL_LIB]
-  read_liberty $model
-  set channel [open $netlist]
-  set header [read $channel 20000]
-  close $channel
-  set declarations [regexp -all -inline -line {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?\w+;} $header]
-  set names [lmap declaration $declarations { string trimright [lindex $declaration end] ";" }]
-  if {[llength $names] < 2} {
-    puts "port_arcs: no port declarations at the head of $netlist"
-    exit 2
-  }
-  set wrapper [file rootname $table].v
-  set channel [open $wrapper w]
-  puts $channel "module mqe_engine_model ([join $names {, }]);"
-  puts $channel [join [lmap declaration $declarations { string trim $declaration }] \n]
-  puts $channel "mqe_engine u_engine ([join [lmap name $names { string cat .$name ($name) }] {, }]);"
-  puts $channel "endmodule"
-  close $channel
-  read_verilog $wrapper
-  link_design mqe_engine_model
-} else {
-  puts "port_arcs: ARC_SOURCE is database or model, not $source"
+}
+if {[dict size $port_clocks] < 2} {
+  puts "no port delays in $router_sdc"
   exit 2
 }
 
-# Constraints for the measure
-set channel [open $views_sdc]
-set text [string map [list "\\\n" " "] [read $channel]]
-close $channel
-set measure [file rootname $table].sdc
+set source [expr {$view eq "none" ? "netlist" : "view"}]
+
+# The measure's constraints
+set measure [file join $work measure.sdc]
 set channel [open $measure w]
-foreach line [split $text \n] {
-  if {[regexp {^(set_input_delay|set_output_delay|set_clock_uncertainty|current_design) } $line]} {
-    continue
+foreach line [sdc_lines $mode_sdc] {
+  set line [string trim $line]
+  if {[regexp {^(create_clock|set_timing_derate|set_case_analysis) } $line]} {
+    puts $channel $line
+  } elseif {[regexp {^set_driving_cell } $line]} {
+    puts $channel [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $line]
+  } elseif {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line]
+            && ![regexp {get_(pins|cells|nets)} $line]} {
+    puts $channel $line
   }
-  if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line] && [string match "*get_ports*" $line]} {
-    continue
-  }
-  puts $channel $line
 }
-foreach {port clock} $ports {
-  if {[get_ports $port] eq ""} {
-    puts "port_arcs: no port $port"
+set ports [lsort -dictionary [dict keys $port_clocks]]
+foreach port $ports {
+  if {[get_ports -quiet $port] eq ""} {
+    puts "no port $port in the $source"
     exit 2
   }
   set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "input" : "output"}]
-  puts $channel "set_${direction}_delay 0 -clock $clock \[get_ports {$port}\]"
+  set add ""
+  foreach clock [dict get $port_clocks $port] {
+    puts $channel "set_${direction}_delay 0 -clock $clock $add\[get_ports {$port}\]"
+    set add "-add_delay "
+  }
 }
 close $channel
+puts "Measured from the $source with $measure"
 read_sdc $measure
+set clock_ports {}
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+  foreach pin [get_property $clock sources] {
+    lappend clock_ports [get_ports [get_full_name $pin]]
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
+set_cmd_units -time ps -capacitance fF
 
-# Inputs: setup is the period less the setup slack, hold the hold slack's
-# opposite. Outputs: clock to output is the period less the setup slack at
-# its latest and the hold slack at its earliest. A side with no check is
-# written as none.
-proc figure {slack value} {
-  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+# Contexts: a load on every output (fF) and a slew at the clock ports (ps).
+# The parasitics are read again after each load, which the timer would
+# otherwise leave out of the delays.
+set loads [setting ARC_LOADS "0.5 4 16"]
+set slews [setting ARC_SLEWS "5 40"]
+
+# A figure for each port, edge of the port's data and context. Inputs: setup
+# is the period less the setup slack, hold the hold slack's opposite.
+# Outputs: clock to output is the arrival at its latest and at its earliest.
+# A side with no path is written as none.
+proc pin_figure {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
     return none
   }
-  return [format %.1f $value]
+  return $value
 }
 
 set channel [open $table w]
-foreach {port clock} $ports {
-  set object [get_ports $port]
-  set period [get_property [get_clocks $clock] period]
-  set late [get_property $object slack_max]
-  set early [get_property $object slack_min]
-  if {[get_property $object direction] eq "input"} {
-    puts $channel [join [list $port $clock setup [figure $late [expr {$period - $late}]]] \t]
-    puts $channel [join [list $port $clock hold [figure $early [expr {-$early}]]] \t]
-  } else {
-    puts $channel [join [list $port $clock "clock to output, late" [figure $late [expr {$period - $late}]]] \t]
-    puts $channel [join [list $port $clock "clock to output, early" [figure $early $early]] \t]
+set rows 0
+set contexts {}
+foreach load $loads {
+ set_load $load [all_outputs]
+ if {$source eq "netlist"} {
+   read_parasitics
+ }
+ foreach slew $slews {
+  set context $load/$slew
+  lappend contexts $context
+  set_input_transition $slew $clock_ports
+  # A full update first: a first property read of an arrival on a view
+  # with clock tree arcs stopped the timer
+  worst_slack -max
+  worst_slack -min
+  foreach port $ports {
+    set object [get_ports $port]
+    set clock [lindex [dict get $port_clocks $port] 0]
+    set period [get_property [get_clocks $clock] period]
+    set direction [get_property $object direction]
+    set pin [sta::get_port_pin $object]
+    foreach edge {rise fall} {
+      if {$direction eq "input"} {
+        set late [pin_figure $pin slack_max_$edge]
+        set early [pin_figure $pin slack_min_$edge]
+        set figures [list setup [expr {$late eq "none" ? "none" : $period - $late}] \
+                          hold [expr {$early eq "none" ? "none" : -$early}]]
+      } else {
+        set figures [list late [pin_figure $pin arrival_max_$edge] early [pin_figure $pin arrival_min_$edge]]
+      }
+      foreach {kind value} $figures {
+        if {$value ne "none"} {
+          set value [format %.2f $value]
+        }
+        puts $channel [join [list $port $clock ${kind}_$edge $context $value] \t]
+        incr rows
+      }
+    }
   }
+ }
 }
 close $channel
-puts "port_arcs: $source, [expr {[llength $ports] / 2}] ports, $table"
+puts "port_arcs $level $corner $source: [llength $ports] ports, [llength $contexts] contexts, $rows figures, $table"

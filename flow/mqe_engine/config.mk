@@ -60,6 +60,10 @@ export TREE_SDC_FILE          = $(SDC_FILE)
 # what misses its own margin once routed
 export TREE_HOLD_MARGIN       = 5
 
+# The tree stage estimates the built tree's wires at the values of M4 and M5,
+# on which they are routed, in place of the platform's clock wire (51 ohm/um)
+export TREE_CLOCK_WIRE_LAYERS = M4 M5
+
 # The ingress registers at the west edge take in_ with a 0 ps minimum budget,
 # which the clock's early and late derates turn into about 35 ps of hold to
 # find at FF: about 1,800 hold buffers in r20. The clock gates of those and of
@@ -79,21 +83,17 @@ export TREE_CLOCK_LEADS       = u_ingress.u_*_gate.u_icg 15 u_report_merge.u_out
 # missed by 4 ps.
 export HOLD_SLACK_MARGIN      = -0.5
 
-# The ECO keeps 8 ps in hand on extracted wires. Timed flat with the banks'
+# The ECO keeps 3 ps in hand on extracted wires. Timed flat with the banks'
 # own clock networks, the top's tree reads a little differently, and with 3 ps
 # the in_ paths into the west registers missed hold by 1.3 ps at FF (r25).
-# With 6 ps, an in_ path whose wires the ECO had routed again missed sign-off
-# by 0.001 ps, since sign-off's extraction read it 5 ps tighter.
-export ECO_HOLD_MARGIN        = 8
+# Sign-off's extraction read those paths 5 ps tighter than the ECO's until
+# the ECO's extraction counted the vias' resistance (r32).
+export ECO_HOLD_MARGIN        = 3
 
-# The bank's timing view reads its outputs 40 to 57 ps later at SS and FF than
-# flat timing with the bank's netlist does, and in r28 three paths from the
-# banks' rpt_ and res_ outputs missed hold flat by up to 7.8 ps while the top
-# met it on the views. The ECO judges hold with the view arcs of the banks
-# derated on early paths. At 0.8 (about 48 ps at FF) one path still missed
-# flat by 4.6 ps, with a gap of 55 ps between the view and flat timing; 0.75
-# takes about 60 ps at FF.
-export ECO_BLOCK_EARLY_DERATE = mqe_bank 0.75
+# The ECO reads the constraints again on the routed tree, so that the port
+# budgets count from the register that sign-off takes as the mean
+export ECO_BUDGETS_ON_ROUTED_TREE = 1
+
 
 # Global route: removal at the reset synchronizers against the shift
 # budget before it, and a buffer at every port that meets logic after the

@@ -52,10 +52,41 @@ proc restore_cases {} {
   }
 }
 
+# Extracted wires of the design as it stands, from its DEF in OpenROAD's
+# extraction, which counts the vias' resistance (extract_rc.tcl)
+set ::extract_script [file join [file dirname [info script]] extract_rc.tcl]
+proc extract_wires {} {
+  set def $::env(OBJECTS_DIR)/eco.def
+  set spef $::env(OBJECTS_DIR)/eco.spef
+  write_def $def
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -no_init -threads 4 \
+                -exit $::extract_script > $::env(OBJECTS_DIR)/eco_extract.log 2>@1} error]} {
+    utl::error FLW 976 "Extraction failed: $error"
+  }
+  read_spef $spef
+}
+
+# Port budgets count from the mean clock arrival at the registers. The
+# loaded constraints keep the register nearest the mean when the tree was
+# built; sign-off picks it on the routed tree, which moved the top's input
+# budgets by about 4 ps at FF (run r32). The constraints are read again once
+# the wires are extracted, as the tree stage reads them, where
+# ECO_BUDGETS_ON_ROUTED_TREE is 1.
+proc read_budgets_again {} {
+  if {[info exists ::budgets_read] || ![info exists ::env(ECO_BUDGETS_ON_ROUTED_TREE)]
+      || $::env(ECO_BUDGETS_ON_ROUTED_TREE) ne "1"} {
+    return
+  }
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(TREE_SDC_FILE)]
+  set_propagated_clock [all_clocks]
+  set ::budgets_read 1
+  utl::info FLW 977 "Constraints read again on the routed tree: $::env(TREE_SDC_FILE)."
+}
+
 proc misses {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/eco.spef
-  read_spef $::env(OBJECTS_DIR)/eco.spef
+  extract_wires
+  read_budgets_again
   set hold [sta::endpoint_violation_count min]
   set setup_wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
   set hold_wns [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]

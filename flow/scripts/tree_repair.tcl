@@ -4,6 +4,15 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Clock wires of the built tree at the values of the layers they are routed
+# on, where TREE_CLOCK_WIRE_LAYERS names them. The platform prices a clock
+# wire at 51 ohm/um, against about 20 on M4 and M5, so that the long nets of
+# the gates hung on the tree read late and hold repair padded their paths.
+if {[info exists ::env(TREE_CLOCK_WIRE_LAYERS)] && $::env(TREE_CLOCK_WIRE_LAYERS) ne ""} {
+  set_wire_rc -clock -layers $::env(TREE_CLOCK_WIRE_LAYERS)
+  utl::info FLW 975 "Clock wires estimated on $::env(TREE_CLOCK_WIRE_LAYERS) from the tree on."
+}
+
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again. The flow has dropped SDC_FILE by this step.
 set ::clock_tree_built 1
