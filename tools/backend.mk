@@ -29,12 +29,16 @@ HOLD_REPAIR_HOOK := tools/hold_repair.tcl
 # which stands in for the flow's fill step (the kit has no metal fill)
 EXTRA.4_1_cts  = $($(1)_SDC) $($(1)_WORK)/stamps/tree_options.txt $(HOLD_REPAIR_HOOK)
 EXTRA.5_1_grt  = $(HOLD_REPAIR_HOOK)
-EXTRA.6_1_fill = flow/scripts/eco.tcl $(HOLD_REPAIR_HOOK)
+EXTRA.6_1_fill = flow/scripts/eco.tcl flow/scripts/cut_resistance.tcl $(HOLD_REPAIR_HOOK)
 backend_inputs = $(call stage_inputs,$(1),$(2)) $(call EXTRA.$(2),$(1))
 
 # The top is laid out against the routed bank's abstract and views
 INPUTS.mqe_engine = $(wildcard $(mqe_bank_WORK)/final/mqe_bank.lef $(mqe_bank_WORK)/final/mqe_bank_*.lib)
 stamps-mqe_engine: views-mqe_bank
+
+# The final extraction runs in OpenROAD, whose extractor counts the vias'
+# resistance (tools/README.rst)
+EXTRACT_EXE ?= openroad
 
 # Per level: $(1) is the level
 define BACKEND_LEVEL
@@ -92,6 +96,12 @@ final-$(1): eco-$(1)
 	$$($(1)_BACKEND) finish
 	@mkdir -p $$($(1)_FINAL)
 	export STAGE=6_final DEF=$$($(1)_FINAL)/$(1).def; $$($(1)_SESSION) flow/scripts/export_def.tcl
+	@if [ ! -f $$($(1)_RESULTS)/6_final_rcx.spef ] || [ $$($(1)_RESULTS)/6_final.odb -nt $$($(1)_RESULTS)/6_final_rcx.spef ]; then \
+	  mkdir -p $$($(1)_REPORT) && export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && \
+	  EXTRACT_DEF=$$($(1)_FINAL)/$(1).def EXTRACT_SPEF=$$($(1)_RESULTS)/6_final_rcx.spef \
+	    timeout $(LAYOUT_TIMEOUT) $(EXTRACT_EXE) -no_splash -no_init -threads $(BACKEND_CORES) -exit flow/scripts/extract_rc.tcl \
+	    > $$($(1)_REPORT)/extract_rc.log 2>&1 || { tail -n 20 $$($(1)_REPORT)/extract_rc.log; exit 1; }; \
+	fi; grep '^cut_resistance\|^extract_rc' $$($(1)_REPORT)/extract_rc.log
 	scripts/gds_same $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
 	@$$(call $(1)_stage_report,6_final)
 
@@ -116,22 +126,22 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call BACKEND_LEVEL,$(level))))
 
 # Abstract and timing views of the routed bank, one corner a session, from
 # constraints without driving cells, which the timing model would otherwise
-# count into every arc
+# count into every arc. The router's views stay with its results; the views
+# handed on are those bounded by the routed netlist (bound-views-LEVEL).
 .PHONY: views-mqe_bank
 views-mqe_bank: final-mqe_bank
 	@if [ ! -f $(mqe_bank_REPORT)/views.done ] || [ $(mqe_bank_RESULTS)/6_final.odb -nt $(mqe_bank_REPORT)/views.done ]; then \
 	  cp $(mqe_bank_RESULTS)/6_final.odb $(mqe_bank_RESULTS)/6_final_views.odb && \
-	  cp $(mqe_bank_RESULTS)/6_final.spef $(mqe_bank_RESULTS)/6_final_views.spef && \
+	  cp $(mqe_bank_RESULTS)/6_final_rcx.spef $(mqe_bank_RESULTS)/6_final_views.spef && \
 	  grep -v '^set_driving_cell' $(mqe_bank_RESULTS)/6_final.sdc > $(mqe_bank_RESULTS)/6_final_views.sdc && \
 	  for corner in slow typical fast; do \
 	    $(mqe_bank_BACKEND) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner || exit 1; \
-	    cmp -s $(mqe_bank_RESULTS)/mqe_bank_$$corner.lib $(mqe_bank_FINAL)/mqe_bank_$$corner.lib || \
-	      cp $(mqe_bank_RESULTS)/mqe_bank_$$corner.lib $(mqe_bank_FINAL)/mqe_bank_$$corner.lib; \
 	  done && \
 	  { cmp -s $(mqe_bank_RESULTS)/mqe_bank.lef $(mqe_bank_FINAL)/mqe_bank.lef || \
 	    cp $(mqe_bank_RESULTS)/mqe_bank.lef $(mqe_bank_FINAL)/mqe_bank.lef; } && \
 	  touch $(mqe_bank_REPORT)/views.done; \
 	fi
+	@$(MAKE) --no-print-directory bound-views-mqe_bank
 
 # Abstract and timing views of the routed engine for the chip, made as the
 # bank's. The grid gives supply pins on M9 alone, so a session first adds the
@@ -146,18 +156,17 @@ views-mqe_engine: final-mqe_engine
 	  { $(mqe_engine_SESSION) scripts/supply_pins.tcl > $(mqe_engine_REPORT)/supply_pins.log 2>&1 || \
 	    { tail -n 20 $(mqe_engine_REPORT)/supply_pins.log; exit 1; }; } && \
 	  grep '^supply_pins' $(mqe_engine_REPORT)/supply_pins.log && \
-	  cp $(mqe_engine_RESULTS)/6_final.spef $(mqe_engine_RESULTS)/6_final_views.spef && \
+	  cp $(mqe_engine_RESULTS)/6_final_rcx.spef $(mqe_engine_RESULTS)/6_final_views.spef && \
 	  grep -v '^set_driving_cell' $(mqe_engine_RESULTS)/6_final.sdc > $(mqe_engine_RESULTS)/6_final_views.sdc && \
 	  for corner in slow typical fast; do \
 	    $(mqe_engine_BACKEND) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
 	      TYPICAL_LIB_FILES='$(ENGINE_TYPICAL_LIBS)' || exit 1; \
-	    cmp -s $(mqe_engine_RESULTS)/mqe_engine_$$corner.lib $(mqe_engine_FINAL)/mqe_engine_$$corner.lib || \
-	      cp $(mqe_engine_RESULTS)/mqe_engine_$$corner.lib $(mqe_engine_FINAL)/mqe_engine_$$corner.lib; \
 	  done && \
 	  { cmp -s $(mqe_engine_RESULTS)/mqe_engine.lef $(mqe_engine_FINAL)/mqe_engine.lef || \
 	    cp $(mqe_engine_RESULTS)/mqe_engine.lef $(mqe_engine_FINAL)/mqe_engine.lef; } && \
 	  touch $(mqe_engine_REPORT)/views.done; \
 	fi
+	@$(MAKE) --no-print-directory bound-views-mqe_engine
 
 .PHONY: backend
 backend: views-mqe_bank final-mqe_engine
@@ -233,22 +242,6 @@ test-check-sdc:
 	  { echo "the SDC check did not find the ring outputs' budgets moved"; exit 1; }
 	@echo "the SDC check failed on the three planted budgets, as it must"
 
-# The engine's timing model beside its routed database at the slow corner:
-# setup and hold of a few inputs of each interface, clock to output of a few
-# outputs, from the clock edge at the port
-MODEL_PORTS_DIR = $(mqe_engine_REPORT)/model_ports
-.PHONY: model-ports-mqe_engine
-model-ports-mqe_engine: views-mqe_engine
-	@mkdir -p $(MODEL_PORTS_DIR)
-	@for source in database model; do \
-	  export ARC_SOURCE=$$source VIEW_CORNER=slow VIEWS_SDC=$(mqe_engine_RESULTS)/6_final_views.sdc \
-	    NETLIST=$(mqe_engine_RESULTS)/6_final.v MODEL_LIB=$(mqe_engine_FINAL)/mqe_engine_slow.lib \
-	    ARC_TABLE=$(MODEL_PORTS_DIR)/$$source.tsv; \
-	  $(mqe_engine_CORNER_SESSION) scripts/port_arcs.tcl > $(MODEL_PORTS_DIR)/$$source.log 2>&1 || \
-	    { tail -n 20 $(MODEL_PORTS_DIR)/$$source.log; exit 1; }; \
-	done
-	@scripts/compare_port_arcs $(MODEL_PORTS_DIR)/model.tsv $(MODEL_PORTS_DIR)/database.tsv | tee $(MODEL_PORTS_DIR)/comparison.txt
-
 # Both levels are checked, whichever misses first
 .PHONY: check-floorplan-final
 check-floorplan-final:
@@ -306,7 +299,7 @@ stage-cells-$(1):
 # routed database with its parasitics, then the classes of the chains
 hold-classes-$(1): stage-cells-$(1)
 	@for mode in func shift; do \
-	  export DESIGN_DB=$$($(1)_REPORT_DB)/6_final.odb SPEF=$$($(1)_REPORT_DB)/6_final.spef \
+	  export DESIGN_DB=$$($(1)_REPORT_DB)/6_final.odb SPEF=$$($(1)_REPORT_DB)/6_final_rcx.spef \
 	    SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc MODE=$$$$mode HOLD_PATHS=$$($(1)_REPORT_OUT)/hold_paths_$$$$mode.tsv; \
 	  $$($(1)_RUN) scripts/hold_paths.tcl > $$($(1)_REPORT_OUT)/hold_paths_$$$$mode.log 2>&1 || \
 	    { tail -n 5 $$($(1)_REPORT_OUT)/hold_paths_$$$$mode.log; exit 1; }; \
@@ -335,7 +328,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call REPORT_LEVEL,$(level))))
 .PHONY: test-hold-classes test-cell-kinds
 test-hold-classes:
 	@mkdir -p $(BUILD)/tests/no_database
-	@if export DESIGN_DB=$(abspath $(BUILD))/tests/no_database/6_final.odb SPEF=$(mqe_bank_RESULTS)/6_final.spef \
+	@if export DESIGN_DB=$(abspath $(BUILD))/tests/no_database/6_final.odb SPEF=$(mqe_bank_RESULTS)/6_final_rcx.spef \
 	    SDC=$(CURDIR)/constraints/mqe_bank_func.sdc MODE=func HOLD_PATHS=$(abspath $(BUILD))/tests/hold_paths.tsv; \
 	    $(mqe_bank_RUN) scripts/hold_paths.tcl > $(BUILD)/tests/hold_paths_missing.txt 2>&1; then \
 	  echo "the hold path session passed a missing database"; exit 1; fi
