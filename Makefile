@@ -204,13 +204,14 @@ endef
 
 # Bounded views: the router's views of each corner moved, port by port, to
 # the safe side of the routed netlist by ARC_GUARD_PS (scripts/view_arcs
-# bound). The views-LEVEL targets call this once the raw views are written.
+# bound). The views-LEVEL targets call this once the raw views are written
+# into backend/raw_views.
 ARC_LEVELS := mqe_bank mqe_engine
 .PHONY: $(addprefix bound-views-,$(ARC_LEVELS))
 
 define BOUND_VIEWS_LEVEL
 $(BUILD)/$(1)/backend/bound_views/inputs.sha: FORCE
-	@scripts/content_stamp $$@ $$(foreach corner,$(ARC_CORNERS),$$($(1)_RESULTS)/$(1)_$$(VIEW_NAME.$$(corner)).lib) \
+	@scripts/content_stamp $$@ $$(foreach corner,$(ARC_CORNERS),$(BUILD)/$(1)/backend/raw_views/$(1)_$$(VIEW_NAME.$$(corner)).lib) \
 	  $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final_rcx.spef $$($(1)_RESULTS)/6_final.sdc \
 	  $(if $(filter mqe_engine,$(1)),$$(mqe_bank_RESULTS)/6_final.v $$(mqe_bank_RESULTS)/6_final_rcx.spef) \
 	  constraints/$(1)_func.sdc scripts/port_arcs.tcl scripts/final_load.tcl scripts/boundary_spef scripts/view_arcs \
@@ -223,7 +224,7 @@ $(BUILD)/$(1)/backend/bound_views/done: $(BUILD)/$(1)/backend/bound_views/inputs
 	  folder=$(BUILD)/$(1)/backend/bound_views; \
 	  $$(call arc_status,$$$$folder/$$$$corner-netlist); $$(call arc_status,$$$$folder/$$$$corner-raw); \
 	  case $$$$corner in SS) name=slow;; FF) name=fast;; TT) name=typical;; esac; \
-	  scripts/view_arcs bound $$($(1)_RESULTS)/$(1)_$$$$name.lib $$$$folder/$$$$corner-raw/arcs.tsv \
+	  scripts/view_arcs bound $(BUILD)/$(1)/backend/raw_views/$(1)_$$$$name.lib $$$$folder/$$$$corner-raw/arcs.tsv \
 	    $$$$folder/$$$$corner-netlist/arcs.tsv --out $$$$folder/$(1)_$$$$name.lib \
 	    --early-derate $(ARC_EARLY_DERATE) --late-derate $(ARC_LATE_DERATE) --guard $(ARC_GUARD_PS) || exit 1; \
 	  cmp -s $$$$folder/$(1)_$$$$name.lib $$($(1)_FINAL)/$(1)_$$$$name.lib || \
@@ -237,15 +238,15 @@ $(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-netlist): bound-ses
 	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-netlist,$$(call router_source,$(1)))
 
 $(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-raw): bound-session-$(1)-%-raw:
-	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-raw,$$(call view_source,$(1),$$($(1)_RESULTS)/$(1)_$$(VIEW_NAME.$$*).lib))
+	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-raw,$$(call view_source,$(1),$(CURDIR)/$(BUILD)/$(1)/backend/raw_views/$(1)_$$(VIEW_NAME.$$*).lib))
 
 # The comparison of every port arc of the level's final views with its final
 # netlist and sign-off's parasitics where sign-off has run
 $(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-netlist): port-arcs-$(1)-%-netlist: $(DONT_USE_FILE)
-	@$$(call arc_session,$(1),$$*,$(OWN_DIR)/port-arcs/$(1)-$$*-netlist,$$(call final_source,$(1),$$*))
+	@$$(call arc_session,$(1),$$*,$$(OWN_DIR)/port-arcs/$(1)-$$*-netlist,$$(call final_source,$(1),$$*))
 
 $(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-view): port-arcs-$(1)-%-view: $(DONT_USE_FILE)
-	@$$(call arc_session,$(1),$$*,$(OWN_DIR)/port-arcs/$(1)-$$*-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$$*).lib))
+	@$$(call arc_session,$(1),$$*,$$(OWN_DIR)/port-arcs/$(1)-$$*-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$$*).lib))
 endef
 $(foreach level,$(ARC_LEVELS),$(eval $(call BOUND_VIEWS_LEVEL,$(level))))
 
