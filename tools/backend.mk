@@ -126,8 +126,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call BACKEND_LEVEL,$(level))))
 
 # Abstract and timing views of the routed bank, one corner a session, from
 # constraints without driving cells, which the timing model would otherwise
-# count into every arc. The router's views stay with its results; the views
-# handed on are those bounded by the routed netlist (bound-views-LEVEL).
+# count into every arc. The router's views are kept in backend/raw_views,
+# since the placed bank's views for the top's early start take the same
+# names in the results; the views handed on are those bounded by the routed
+# netlist (bound-views-LEVEL).
 .PHONY: views-mqe_bank
 views-mqe_bank: final-mqe_bank
 	@if [ ! -f $(mqe_bank_REPORT)/views.done ] || [ $(mqe_bank_RESULTS)/6_final.odb -nt $(mqe_bank_REPORT)/views.done ]; then \
@@ -136,6 +138,8 @@ views-mqe_bank: final-mqe_bank
 	  grep -v '^set_driving_cell' $(mqe_bank_RESULTS)/6_final.sdc > $(mqe_bank_RESULTS)/6_final_views.sdc && \
 	  for corner in slow typical fast; do \
 	    $(mqe_bank_BACKEND) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner || exit 1; \
+	    mkdir -p $(mqe_bank_REPORT)/raw_views && \
+	    cp $(mqe_bank_RESULTS)/mqe_bank_$$corner.lib $(mqe_bank_REPORT)/raw_views/mqe_bank_$$corner.lib || exit 1; \
 	  done && \
 	  { cmp -s $(mqe_bank_RESULTS)/mqe_bank.lef $(mqe_bank_FINAL)/mqe_bank.lef || \
 	    cp $(mqe_bank_RESULTS)/mqe_bank.lef $(mqe_bank_FINAL)/mqe_bank.lef; } && \
@@ -161,6 +165,8 @@ views-mqe_engine: final-mqe_engine
 	  for corner in slow typical fast; do \
 	    $(mqe_engine_BACKEND) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner \
 	      TYPICAL_LIB_FILES='$(ENGINE_TYPICAL_LIBS)' || exit 1; \
+	    mkdir -p $(mqe_engine_REPORT)/raw_views && \
+	    cp $(mqe_engine_RESULTS)/mqe_engine_$$corner.lib $(mqe_engine_REPORT)/raw_views/mqe_engine_$$corner.lib || exit 1; \
 	  done && \
 	  { cmp -s $(mqe_engine_RESULTS)/mqe_engine.lef $(mqe_engine_FINAL)/mqe_engine.lef || \
 	    cp $(mqe_engine_RESULTS)/mqe_engine.lef $(mqe_engine_FINAL)/mqe_engine.lef; } && \
