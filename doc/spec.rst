@@ -1394,11 +1394,15 @@ Release 1.0 (r20) is given beside them.
 The engine therefore places 8 x 22,670 + 34,040 = 215,400 cells, against
 220,849 in release 1.0 and the plan's 211,000 (8 x 24,000 + 19,000). The
 bank's hold buffers went at their causes (run records r21 to r25). The
-top's went from 1,823 to 334 after its input ports, but it holds 2,524 in
-all: its ECO judges the paths from the banks with their view arcs derated,
-since flat timing reads the banks' outputs 40 to 57 ps earlier than their
-views (runs r28 and r30), and its tree stage pads the report merge's hops
-on estimates about 35 ps tighter than extraction (run r25). The top's
+top's went from 1,823 to 334 after its input ports, but it held 2,524 in
+all: its ECO judged the paths from the banks with their view arcs derated,
+and its tree stage padded the report merge's hops on estimates about 35 ps
+tighter than extraction (run r25). The design of release 1.2 (commit
+a3d357b, run r33) places 8 x 22,698 + 31,805 = 213,389 cells, with 155 hold
+buffers a bank and 965 at the top: flat timing had read the banks' outputs
+early because it dropped the wires of the nets they drive, not because of
+their views (run r32), so the ECO's derate is gone, and the tree stage
+estimates the top's clock wires at their M4 and M5 values. The top's
 timing-driven placement now repairs its final placement only, and its
 buffers carry the repeaters' names. The top's repair buffers and repeaters
 together came down from 6,456 to 5,831, against the 3,186 that their
@@ -1450,6 +1454,69 @@ The fan-out's sixteen queue entries of a 128-bit series entry and the window's
 22,700 placed cells a bank and 33,700 at the top, 215,000 for the engine, with
 ``BOOK_LEVELS`` at 4. Nothing is padded and no function is cut to reach a
 size.
+
+Timing views and repair margins
+-------------------------------
+
+Each level's timing views are written by the router from the routed
+database, one corner a session, from the functional constraints without
+their driving cells. Their clock-to-output arcs take the timer's cell derate
+at the level above, and their setup and hold checks hold the level's own
+derates already. ``make bound-views-LEVEL`` then times every port bit of
+the level twice at each corner, in the routed netlist with its extracted
+parasitics (the engine flat, with its banks) and in the router's view under a
+wrapper, at each edge of the port's data, three output loads (0.5, 4 and
+16 fF) and two clock slews at the clock ports (5 and 40 ps). Each arc and
+check of the view is then moved by the worst difference of that port, edge
+and side over the six contexts, less a guard of 0.5 ps, toward the safe
+side. Each clock-to-output group is written twice, once moved for early
+paths and once for late ones, since the timer takes the earliest of parallel
+arcs for hold and the latest for setup. Setup and recovery checks move with
+the setup side, hold and removal checks with the hold side. A move of an arc
+is divided by the cell derate of the level above (0.95 early, 1.05 late).
+The views handed on, and the bank's views that the top is laid out and
+signed off against, are the moved ones.
+
+``make port-arcs`` compares every port arc and check of both levels' final
+views with their final netlists and sign-off's parasitics, at SS, FF and TT,
+in the same six contexts: no figure may be on the optimistic side (an early
+arc later, a late arc earlier, a setup or hold check looser than the
+netlist's) at SS and FF, and none more than 20 ps pessimistic. TT is shown
+for information.
+
+The repair margins count from extraction that equals sign-off's: the ECO
+and the final parasitics of both levels are extracted in OpenROAD from the
+level's DEF with the platform's via resistances (``flow/scripts/extract_rc.tcl``),
+as sign-off extracts them. The router's own extraction leaves the vias out
+and read hold up to 3.5 ps better at FF and 7.2 ps better at SS than
+sign-off's on release 1.1's bank (``scripts/extraction_gap``, run r32). On
+the build of commit a3d357b the flow's extraction and sign-off's gave every
+path end under 30 ps of hold slack the same slack to 0.01 ps, at SS and FF
+and at both levels (run r33). The margins therefore cover what the level
+alone cannot see, not a difference of extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Repair
+     - Margin
+     - Why
+   * - Bank, tree stage and ECO
+     - 6 ps
+     - Flat timing reads hold inside a block 4 to 6 ps worse than the block
+       alone (the bank's clock pin driven by the top's tree)
+   * - Top, tree stage
+     - 5 ps
+     - Placement estimates; the ECO mends what misses once routed
+   * - Top, global route
+     - -0.5 ps
+     - Only ends that miss; estimates there read the top's tree 40 to
+       100 ps slower than extraction (run r13)
+   * - Top, ECO
+     - 3 ps
+     - The top's tree timed flat with the banks' own clock networks reads a
+       little differently from the top on the banks' views (run r25)
 
 Scan chains
 -----------

@@ -173,6 +173,19 @@ on the final netlists too (``scan-shift-final`` and ``xcheck-final``), with the
 chains held against the tree stage's report, since the chains are stitched
 again along the clock tree.
 
+``make flat-timing`` times the engine flat, with each bank's netlist and
+parasitics under its instance and each net across a bank's edge joined into
+one network. A session stops without a verdict if any crossing net is left
+without wire: ``make test-crossing-wires`` feeds it the crossing nets named
+after the banks' inner nets, as release 1.1's join named them, and the
+session refuses 1,824 of the 3,483 nets (run r32). ``make port-arcs`` times
+every port bit of both levels in the final netlist and in the final view, at
+each edge, three loads and two clock slews, and fails where a view is on the
+optimistic side at SS or FF or more than 20 ps pessimistic;
+``make test-port-arcs`` moves the clock-to-output arcs of ``rpt_data[16]`` in
+the bank's fast view 30 ps earlier, and the comparison fails naming its late
+arcs, 31.0 ps optimistic (run r33).
+
 Not covered by the benches: the hash seed's effect on which set a pair lands in
 (the seed is checked by read-back and by quotes still being found before the
 next clear), the cases whose order the specification leaves to timing (a write
