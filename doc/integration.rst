@@ -75,10 +75,10 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The restricted cell list binds synthesis, repair, clock tree and
 ECO at both levels, and a chip-level ECO inside the engine must use it too.
 
-The figures below come from the release run r31, commit 44b2271 (the port
-figures from ``make model-ports-mqe_engine`` on a build of the same layout).
-Its audit found 0 banned instances among 22,680 in the bank and 34,048 in
-the engine.
+The figures below come from run r33, the sign-off record of release 1.2's
+design (commit a3d357b), where not marked otherwise; the release run of
+release 1.2 has not been made. Its hand-off audit found 0 banned instances
+among 22,708 in the bank and 31,813 in the engine.
 
 Engine abstract
 ---------------
@@ -125,122 +125,93 @@ every arc, while the chip's own clock driver is applied to the model's tables.
 
 The model counts every figure from the clock edge at the clock port, so clock
 latency is folded into the arcs. In the slow model, ``core_clk`` reaches the
-registers 539 to 705 ps after the port (rising edge, ideal slew at the port),
+registers 465 to 654 ps after the port (rising edge, ideal slew at the port),
 which makes setup at the ``core_clk`` inputs negative and hold large. The
 model holds this spread as the clock's minimum and maximum tree path, for the
 chip's tree builder to balance against.
 
 The model's setup and hold already hold the 5% derate of the engine's own
 clock and data paths. Its clock-to-output arcs do not, and take the timer's
-cell derate. Timed without the derate, the database's setup and hold at the
-inputs would change while the model's stay as they are. The chip must
-therefore time the engine with the same 5% cell derate and no check derate on
-it. The comparison below is timed that way.
+cell derate. The chip must therefore time the engine with the same 5% cell
+derate and no check derate on it.
 
-What the model leaves out:
+The router writes one clock-to-output table an arc for early and late paths
+alike. The views handed on are therefore bounded by the routed netlist
+(``make bound-views-mqe_engine``, the specification's section on timing
+views): every port bit is timed in the engine flat, with its banks' netlists
+and every level's extracted parasitics, and in the router's view, at each
+edge of its data, at outputs loaded with 0.5, 4 and 16 fF and with 5 and
+40 ps of slew at the clock ports. Each clock-to-output group is then written
+twice, one copy moved to the earliest that the netlist gives over those
+contexts and one to the latest, each with 0.5 ps to spare. The timer takes
+the earliest of parallel arcs for hold and the latest for setup. Setup and
+hold checks move to the netlist's largest requirement. Each view thus serves
+setup and hold at its own corner: the slow view for setup at SS, the fast
+view for hold at FF, and each also for the other check at its corner. The
+bank's views are made the same way, and the top is laid out and signed off
+against them (``signoff/mqe_engine.toml`` reads
+``build/mqe_bank/final/mqe_bank_{slow,typical,fast}.lib``).
 
-- The engine's register to register paths, of which it keeps a minimum
-  period of ``core_clk`` (1,006 ps at SS, 733 ps at TT, 579 ps at FF) and of
-  ``ring_clk`` (1,457 ps, 1,025 ps and 778 ps).
-- Scan shift, since it is written from the functional constraints. Shift is
-  timed flat with the shift constraints below.
-- Hold on ``core_rst_n`` and ``ring_rst_n``, which the constraints declare
-  false. Each reset keeps a setup arc against its clock (-65.7 ps for
-  ``core_rst_n`` at SS), where the engine's constraints bound the reset path
-  to one period without clock latency.
-- Early clock-to-output. Each arc has one table for early and late paths.
-  The bank's view, written the same way, gives ``rpt_data[16]`` at FF 238 ps
-  after the bank's clock pin where the bank's netlist gives 219 ps, and the
-  top met hold on the views by 40 to 57 ps more than flat timing did (run
-  r28). The engine's own model may read its outputs late in the same way,
-  so hold at the chip's registers behind the engine's outputs should be
-  timed with the engine's netlists, or with that margin.
-- The exceptions between ``core_clk`` and ``ring_clk``, which the writer
-  drops. They bound the crossings inside the engine, which the model does not
-  hold anyway.
-
-``make model-ports-mqe_engine`` times a few ports of each interface twice at
-SS, in the routed engine (its netlist and SPEF, with the banks' slow views) and
-in the slow model under a wrapper. Both read the constraints that the model
-was written from, less the port delays, the clock uncertainty and the resets'
-exceptions, with a delay of 0 at each port, an ideal input slew and 4 fF on
-each output. A port's slack then gives its figure, counted from the clock edge
-at the port (ps):
+``make port-arcs`` holds the final views of both levels against their final
+netlists and sign-off's parasitics at every port bit, edge and context. The
+comparison of release 1.2's design is in run r33 (``runs/r33_record.rst``, with
+every port's worst figures in ``runs/r33_port_arcs``); its worst figures are
+(ps; optimism is how far a view is on the unsafe side):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 26 23 23
+   :widths: 18 10 36 36
 
-   * - Port
-     - Clock
-     - Figures
-     - Model
-     - Database
-   * - ``in_valid``
-     - core
-     - setup, hold
-     - -269.8, 599.5
-     - -269.8, 599.5
-   * - ``in_data[255]``
-     - core
-     - setup, hold
-     - -342.4, 526.0
-     - -342.4, 526.0
-   * - ``in_ready``
-     - core
-     - clock to output, late and early
-     - 1154.5, 854.5
-     - 1154.6, 854.7
-   * - ``ack_data[95]``
-     - core
-     - clock to output
-     - 1092.6, 936.3
-     - 1092.3, 936.5
-   * - ``ack_ready``
-     - core
-     - setup, hold
-     - -262.6, 540.9
-     - -262.6, 540.9
-   * - ``rpt_data[127]``
-     - core
-     - clock to output
-     - 964.9, 829.5
-     - 964.7, 829.6
-   * - ``rpt_ready``
-     - core
-     - setup, hold
-     - -220.8, 557.5
-     - -220.8, 557.5
-   * - ``ring_in_data[0]``
-     - ring
-     - setup, hold
-     - -73.5, 285.3
-     - -73.5, 285.3
-   * - ``ring_out_data[0]``
-     - ring
-     - clock to output
-     - 631.1, 530.5
-     - 631.0, 530.8
-   * - ``scan_in[0]``
-     - core
-     - setup, hold
-     - -399.0, 572.5
-     - -399.0, 572.5
-   * - ``scan_out[5]``
-     - ring
-     - clock to output
-     - 672.6, 556.7
-     - 672.7, 557.0
-   * - ``core_rst_n``
-     - core
-     - setup, hold
-     - -65.7, none
-     - -65.7, 500.1
+   * - Level
+     - Corner
+     - Worst optimism
+     - Worst pessimism
+   * - ``mqe_engine``
+     - SS
+     - -0.49, none optimistic
+     - 4.31 (late arc of ``scan_out[24]``)
+   * - ``mqe_engine``
+     - FF
+     - -0.49, none optimistic
+     - 2.21 (late arc of ``scan_out[7]``)
+   * - ``mqe_engine``
+     - TT
+     - -0.49, none optimistic
+     - 2.58
+   * - ``mqe_bank``
+     - SS
+     - -0.49, none optimistic
+     - 1.64 (late arc of ``rpt_data[116]``)
+   * - ``mqe_bank``
+     - FF
+     - -0.49, none optimistic
+     - 1.23 (late arc of ``ring_out_data[32]``)
+   * - ``mqe_bank``
+     - TT
+     - -0.49, none optimistic
+     - 1.24
 
-Where both have a figure they agree within 0.7 ps. Every difference above
-0.1 ps is in a clock-to-output arc, which the model interpolates from its
-tables. The full
-list of 23 ports is in ``build/mqe_engine/backend/model_ports/comparison.txt``.
+The router's own engine view, before it was bounded, was up to 70 ps
+optimistic at SS on the scan ports, whose chains run through the banks, and
+up to 20 ps on the ``in_`` and ring inputs (run r32). The chip must not use
+a view of the engine that has not been bounded.
+
+Where the chip's loads or its clock slew lie outside those contexts, the
+arcs come from the tables beyond the measured points; the comparison does not
+cover them.
+
+What the model leaves out, which the chip must time with the netlists:
+
+- The engine's register to register paths, of which it keeps a minimum
+  period of ``core_clk`` and ``ring_clk``.
+- Scan shift, since it is written from the functional constraints. Shift is
+  timed flat with the shift constraints below.
+- Hold on ``core_rst_n`` and ``ring_rst_n``, which the constraints declare
+  false. Each reset keeps a setup arc against its clock, where the engine's
+  constraints bound the reset path to one period without clock latency.
+- The exceptions between ``core_clk`` and ``ring_clk``, which the writer
+  drops. They bound the crossings inside the engine, which the model does not
+  hold anyway.
 
 Stand-alone constraints
 -----------------------

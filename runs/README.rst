@@ -394,6 +394,28 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 22,670 and 34,040
      - 388.5 mW engine, IR 0.79%
+   * - r32
+     - 44b2271, then 0230e32 to a3d357b
+     - both
+     - measures on release 1.1's build: flat timing had dropped the wire of 1,824 of 3,483 crossing nets; the router's extraction leaves out the vias; trial builds with bounded views and no ECO derate
+     - r31's flat re-timed: +0.054 (SS)
+     - 0
+     - r31's flat re-timed: +0.002 (FF); trial top 972 hold buffers
+     - not judged
+     - not run
+     - trial top 31,902
+     - port arcs of release 1.1's views up to 70 ps optimistic (engine scan ports, SS)
+   * - r33
+     - a3d357b
+     - both
+     - sign-off record of release 1.2's design: whole sign-off of each level with --record, SIGNOFF PASS; own checks all met; hand-off
+     - bank +0.054, top +0.088
+     - 0
+     - bank +0.006, top +0.003
+     - not judged
+     - 0 judged
+     - 22,698 and 31,805
+     - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 4.3 ps pessimistic
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -408,4 +430,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r25_shared_gate_nets.rst``, ``r26_release_refused.rst``,
 ``r27_record_cut_off.rst``, ``r28_record.rst``,
 ``r29_stopped_releases.rst``, ``r30_eco_derate.rst``,
-``r31_release.rst``.
+``r31_release.rst``, ``r32_views_and_flat_wires.rst``,
+``r33_record.rst``.

@@ -66,10 +66,12 @@ from = ["u_ring_node.u_commit.hold"]
 to = ["u_ring_node.u_commit.shadow"]
 reason = "maker enables copied into hold registers, loaded into the core's shadows under the synchronized commit valid"
 
-# Release 1.1: all cells of the engine, banks included, and its workload power
+# Release 1.2: all cells of the engine, banks included, and its workload power.
+# The placed count by make cell-kinds-LEVEL (8 banks and the top, without
+# taps, fill and macros) is held to the same bound in the README.
 [[goal]]
 figure = "all_levels_cells"
-max = 216000
+max = 214000
 
 [[goal]]
 figure = "power_mw"

@@ -19,6 +19,70 @@ integration, with every hand-off view, are in
 [doc/integration.rst](doc/integration.rst). Runs and their records are in
 [runs/](runs/README.rst).
 
+## Release 1.2, in preparation
+
+Release 1.2 corrects the timing views of both levels and takes back the
+top's hold padding, with the function, limits, outlines and benches of
+release 1.1 unchanged. Its design is commit a3d357b. Run r33 built both
+levels from it in this checkout and ran the whole sign-off of each level
+with `--record`, which wrote `runs/signoff.csv`, and the project's own
+checks ([runs/r33_record.rst](runs/r33_record.rst)). The release run itself,
+from a clean checkout of the commit that holds that record, has not been
+made yet.
+
+- `mqe_bank`: SIGNOFF PASS in r33, with `--record`.
+- `mqe_engine`: SIGNOFF PASS in r33, with `--record`.
+- Own checks in r33: all met (flat timing in both modes at every corner,
+  port-register clocks, port arcs of both levels, SLVT share, final cell
+  audit, routed floorplan, scan shift through all 54 chains, reset X-check);
+  `make handoff` ran on the same build.
+
+What changed, and why (runs r32 and r33):
+
+- Flat timing dropped the wire of every net that a bank drives: the join of
+  the crossing nets named them after the bank's inner net, and the timer
+  keys a crossing net's parasitics to the top's net. 1,824 of 3,483
+  crossing nets had no wire, so paths out of the banks read up to 36 ps
+  early. That, not the bank's views, was the "40 to 57 ps" of r28, and the
+  top's ECO had padded hold behind the banks for it. Flat sessions now
+  refuse a crossing net without wire.
+- The router's extraction leaves out the vias' resistance, and read hold up
+  to 7.2 ps better than sign-off's. The ECO and the final parasitics are now
+  extracted in OpenROAD from the level's DEF, as sign-off extracts them.
+- Each level's timing views are bounded by its routed netlist: every port
+  bit is timed in the netlist and in the router's view at each edge, three
+  loads and two clock slews, and each clock-to-output arc is written twice,
+  moved to the earliest and to the latest the netlist gives, with setup and
+  hold checks moved to the netlist's largest requirement
+  (`make bound-views-LEVEL`; the specification's section on timing views).
+  `make port-arcs` holds every port arc of both levels' final views against
+  their netlists with sign-off's parasitics: nothing optimistic at SS and FF,
+  at most 20 ps pessimistic.
+- The top's ECO no longer derates the banks' view arcs, reads its
+  constraints again on the routed tree (so that the port budgets count from
+  the register that sign-off takes), and keeps 3 ps of hold in hand (was
+  8). Its tree stage estimates clock wires at the M4 and M5 values they are
+  routed on, not at the platform's 51 ohm/um.
+
+| Figure | Release 1.1 (r31) | Release 1.2's design (r33) | Target of release 1.2 |
+|---|---|---|---|
+| Port arcs, worst optimism, bank SS / FF | 11.0 / 5.0 ps (hold, `ent_data[134]`) | none (-0.49 / -0.49 ps) | none |
+| Port arcs, worst optimism, engine SS / FF | 71.9 / 41.2 ps (scan ports; 38.8 / 32.7 ps elsewhere) | none (-0.49 / -0.49 ps) | none |
+| Port arcs, worst pessimism, bank / engine | 17.5 / 71.6 ps | 1.6 / 4.3 ps | at most 20 ps |
+| Hold buffers, bank / top | 126 / 2,524 | 155 / 965 | top at most 1,000 |
+| Placed cells, engine (8 banks and the top) | 215,400 | 213,389 (8 x 22,698 + 31,805) | at most 214,000 |
+| Setup slack, bank / top | +0.0537 / +0.0561 ns | +0.0536 / +0.0878 ns | not lower, or the cause |
+| Hold slack, bank / top | +0.0040 / +0.0023 ns | +0.0064 / +0.0032 ns | not lower, or the cause |
+| Flat setup (SS) / hold (FF) | +0.0537 / +0.0023 ns | +0.0536 / +0.0032 ns | not lower, or the cause |
+| Workload power at TT, engine | 388.5 mW | 388.4 mW | at most 440 mW |
+
+Release 1.1's port-arc figures were measured on r31's build against its
+sign-off parasitics, the bank's in r32 and the engine's in r33. The bank's setup and flat setup
+are 0.03 and 0.1 ps below release 1.1's: the worst flat setup path is the
+bank's own, and the bank's ECO, now extracting the vias as sign-off does,
+routed 199 nets again where it had 138 (r33). The tables by cell kind and
+hold class are in [runs/r33_record.rst](runs/r33_record.rst).
+
 ## Release 1.1
 
 Release 1.1 is commit 44b2271. Its release run, r31, started from a clean
@@ -26,10 +90,11 @@ clone of that commit with an empty `build/`: `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and ran the whole sign-off
 of the bank, then of the top, then the project's own checks, and `make
 handoff` then ran on the same build ([runs/r31_release.rst](runs/r31_release.rst)).
-The figures in `runs/signoff.csv`, which the release run is held to, come
+The figures in `runs/signoff.csv` that its release run was held to came
 from run r28, a build of the design before the top's last ECO change
 ([runs/r28_record.rst](runs/r28_record.rst)); the release run held its
-figures within the record's 2% (r31).
+figures within the record's 2% (r31). The file now holds release 1.2's
+record (r33).
 
 - `mqe_bank`: SIGNOFF PASS in r31, with `--release`.
 - `mqe_engine`: SIGNOFF PASS in r31, with `--release`.
@@ -55,9 +120,10 @@ input budgets are derived from the engine's flat hold slack, the four slot
 memories of each bank are clock-gated by their chip enable (the one RTL
 change, listed in the specification's RTL freeze section), the top's clock
 gates hang on its tree with a stated lead, the bank's outline is fixed at the
-frozen 195.864 x 155.864 um, and the top's ECO keeps 8 ps of hold and
-judges the paths from the banks with their view arcs derated, which flat
-timing showed to be needed (runs r21 to r30). The tables by cell kind,
+frozen 195.864 x 155.864 um, and the top's ECO kept 8 ps of hold and
+judged the paths from the banks with their view arcs derated, which flat
+timing seemed to show was needed (runs r21 to r30); run r32 found that flat
+timing had dropped the wires of the nets that the banks drive. The tables by cell kind,
 hold class, net group and power group against release 1.0 are in [runs/r31_release.rst](runs/r31_release.rst).
 
 ## Release 1.0
@@ -68,72 +134,79 @@ with `--release`, every own check met
 
 ## Targets and measured figures
 
-Every figure is from the release run r31 on commit 44b2271, unless the
-row names another run. Release 1.0's figures are in
+Every figure is from run r33 on commit a3d357b, the sign-off record of
+release 1.2's design (whole sign-off of both levels, SIGNOFF PASS, and the own
+checks), unless the row names another run. Release 1.1's figures are in
+[runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
 [runs/r20_release.rst](runs/r20_release.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.054 ns, top +0.056 ns (1.0: +0.027, +0.111; the top's cause under What stays open) |
-| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.004 ns (SS), top +0.002 ns (FF) (1.0: +0.015, +0.012; causes under What stays open) |
-| Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.054 ns (SS), hold +0.002 ns (FF) (1.0: +0.027, +0.011) |
-| Scan shift at 100 MHz | met | setup +4.621 ns at the top, hold as in functional mode; all 54 chains shift in simulation |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.054 ns, top +0.088 ns (1.1: +0.054, +0.056; 1.0: +0.027, +0.111; the top's cause under What stays open) |
+| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.1: +0.004, +0.002; 1.0: +0.015, +0.012) |
+| Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.054 ns (SS), hold +0.003 ns (FF) (1.1: +0.054, +0.002) |
+| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 4.3 ps (engine) pessimistic |
+| Scan shift at 100 MHz | met | setup +4.596 ns at the top, hold as in functional mode; all 54 chains shift in simulation |
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (bench `latency`) |
 | Replacement spacing of one series | at most 4 cycles | 4 (bench `dr2`) |
 | Bank throughput | at least 490 series per 1,000 cycles | 499 (bench `workload`) |
 | Engine throughput, even spreads | at least 1,900 series per 1,000 cycles | 1,939 (minimum of `workload`, `paired`, `eight`) |
-| Partition starting utilization | 52% | 52% at the floorplan, 55.3% routed |
+| Partition starting utilization | 52% | 52% at the floorplan, 55.3% routed (r31) |
 | Bank outline (goal) | at most 30,530 um2 | 195.86 x 155.86 um, 30,528 um2 |
 | Top outline (goal) | at most 323,880 um2, about 2:1 | 817.776 x 396.048 um, 323,878 um2, 2.06:1 |
-| Channels between partitions | at most 12 um | 9.96 to 10.01 um |
+| Channels between partitions | at most 12 um | 9.96 to 10.01 um (r31) |
 | Keep-out of the monitor, 30 x 30 um | no cells, no M1 to M4 | met (routed check) |
-| Bank size | about 24,000 cells with hold buffers | 22,670 placed (126 hold buffers) |
-| Top's own cells | about 19,000 | 34,040 placed (24,235 at synthesis) |
-| All cells of the engine | about 211,000; goal of release 1.1 at most 216,000 | 215,400 placed (8 x 22,670 + 34,040) |
-| SLVT share | at most 32% at each level | bank 3.6%, top 4.1% |
-| Static IR drop | 1% bank, 2% top | bank 0.26% (VDD), 0.27% (VSS), top 0.73% (VDD), 0.79% (VSS) |
-| Power on the sustained workload, TT | goal of release 1.1: engine at most 440 mW | bank 47.7 mW, engine 388.5 mW |
+| Bank size | about 24,000 cells with hold buffers | 22,698 placed (155 hold buffers) |
+| Top's own cells | about 19,000 | 31,805 placed (24,235 at synthesis; 965 hold buffers) |
+| All cells of the engine | about 211,000; goal of release 1.2 at most 214,000 | 213,389 placed (8 x 22,698 + 31,805) |
+| SLVT share | at most 32% at each level | bank 3.6%, top 4.2% |
+| Static IR drop | 1% bank, 2% top | bank 0.27%, top 0.79% (worst rail) |
+| Power on the sustained workload, TT | goal: engine at most 440 mW | bank 47.7 mW, engine 388.4 mW |
 | Banned cells in the final netlists | zero | zero at both levels |
 | Routing layers | M1 to M6 bank, M1 to M7 top, M8 and M9 power | met |
 
 ## What stays open
 
-- Size. The engine places at 215,400 cells against the requirements'
-  estimate of about 211,000, within release 1.1's goal of 216,000. Each bank
-  is 1,330 cells under its 24,000. The top's own logic synthesizes to 24,235
-  cells against 19,000 and places at 34,040, with 5,831 repair buffers and
-  repeaters where its routed wires need 3,186 at the optimum repeater
-  spacing and 990 at the slew limit (`make repair-groups-mqe_engine`, r31).
-  Of the 5,831, 2,678 are slew and load repeaters, which also buffer the
-  fan-out of the queue and control nets (5,656 loads on the parse-to-queue
-  nets, 7,446 on `scan_en`), and 3,153 are setup rebuffers of the timing
-  repair at placement. The specification's size section gives the cells by
-  kind and by unit.
-- Hold buffers that stay: 126 a bank (75 after input ports, 34 on scan
-  links) and 2,524 at the top (334 after input ports, 126 on scan links),
-  more than release 1.0's 2,387. At the top 1,042 sit after the report
-  merge's east hop and 543 after the bank outputs. The first keep a mean of
-  41 ps of hold slack at sign-off, against a repair margin of 5 to 8 ps: the
-  tree stage, which added them, reads the hung gates' long wires about 35 ps
-  worse than extraction (r25). The second keep a mean of 68 ps on the bank's
-  views, which flat timing reads 40 to 57 ps tighter (r28): the bank's
-  timing view gives one clock-to-output table for early and late paths, so
-  the top's ECO derates the banks' view arcs while it mends hold (r30), and
-  that pads some paths that flat timing does not need padded (19 buffers at
-  output ports behind the banks' scan chains). A repair on flat timing
-  itself is not built (`make hold-classes-mqe_engine`, r31).
-- Slack below release 1.0's, with its cause (runs r28 and r31):
-  - top setup +0.056 ns (1.0: +0.111): the `rpt_ready` budget of 500 ps
-    into the enable of the report merge's output gate, which hangs on the
-    tree 222 ps ahead of the reference register; the bank's tree came out
-    deeper in r24 (338 to 360 ps of insertion at SS) and the top's tree grew
-    with it (820 clock buffers against 538);
-  - top hold +0.002 ns (1.0: +0.012): the ECO now mends only the ends under
-    its 8 ps margin on the router's extraction, which reads the worst paths
-    5 to 6 ps better than sign-off;
-  - bank hold +0.004 ns (1.0: +0.015): the `ent_` inputs, whose derived
+- Size. Release 1.2's design places the engine at 213,389 cells (r33)
+  against the requirements' estimate of about 211,000, within release 1.2's
+  target of 214,000. Each bank is 1,302 cells under its 24,000. The top's
+  own logic synthesizes to 24,235 cells against 19,000 and places at 31,805,
+  with 5,385 repair buffers and repeaters where its routed wires need 3,156
+  at the optimum repeater spacing and 969 at the slew limit
+  (`make repair-groups-mqe_engine`, r33; release 1.1: 5,831 against 3,186).
+  The rest are slew and load repeaters, which also buffer the fan-out of the
+  queue and control nets (5,644 loads on the parse-to-queue nets, 7,446 on
+  `scan_en`), and setup rebuffers of the timing repair at placement. The
+  specification's size section gives the cells by kind and by unit.
+- Hold buffers that stay, in release 1.2's design (r33): 155 a bank (105
+  after input ports, 33 on scan links) and 965 at the top (504 after input
+  ports, 115 on scan links). The bank's ECO, which now extracts the vias as
+  sign-off does, pads the `ent_` inputs, whose derived 25 ps budget leaves
+  them at its 6 ps margin by design (79 buffers). At the top, the tree stage
+  pads 176 paths into the gated `u_ingress` registers against its 5 ps
+  margin on placement estimates, and those keep a mean of 48.8 ps of hold
+  slack at sign-off: the tree stage reads the input budgets' reference on
+  estimates (`make hold-classes-LEVEL`, r33). Release 1.1's held 126 and
+  2,524.
+- Slack below release 1.0's, with its cause (release 1.2's design, r33):
+  - top setup +0.088 ns (1.0: +0.111; 1.1: +0.056): the `rpt_ready` budget
+    of 500 ps into the enable of the report merge's output gate, which hangs
+    on the tree ahead of the reference register. With the tree stage's clock
+    wires estimated at their M4 and M5 values, the gate hangs closer to its
+    stated lead than in release 1.1;
+  - top hold +0.003 ns (1.0: +0.012): `in_data[197]` into the `u_ingress`
+    west registers, where the ECO mends hold to its 3 ps margin, now on the
+    same extraction as sign-off's;
+  - bank hold +0.006 ns (1.0: +0.015): the `ent_` inputs, whose derived
     minimum budget of 25 ps leaves them at the repair's margin in the bank
     alone, by design; flat timing of the engine gives their real slack.
+- Release 1.2's release run, from a clean checkout of the commit that holds
+  r33's record, has not been made.
+- The views are bounded and compared at output loads of 0.5 to 16 fF and
+  clock slews of 5 to 40 ps, in the functional mode. The router's engine view
+  was up to 72 ps optimistic on the scan ports and 39 ps on the ring and
+  `in_` inputs before it was bounded; those differences were measured, not
+  traced path by path (r32, r33).
 - The memories' timing and power rest on the kit's typical-only views, so
   every figure through them is an estimate, and the memories have no layout.
 - The IR analysis assumes the chip's bumps on a 50 um grid per rail, each a
@@ -155,7 +228,10 @@ row names another run. Release 1.0's figures are in
 - Power comes from a run without cell delays, so glitch power is left out.
 - One set of RC rules serves the slow and the fast corner.
 - The top's timing in sign-off uses the bank's Liberty views; flat timing of
-  both netlists is the project's own check.
+  both netlists is the project's own check, and `make port-arcs` holds both
+  levels' views against their netlists at loads of 0.5 to 16 fF and clock
+  slews of 5 to 40 ps. Outside those contexts the views' tables are not
+  compared.
 - Gate-level simulation, in sign-off and in the own scan and reset checks,
   runs without cell delays.
 - Not run: scan test patterns (ATPG).
@@ -172,7 +248,10 @@ it judges what the project builds and is configured in `signoff/`.
   equivalence of the placed bank, early sign-off of both levels, and the scan
   shift and reset simulations. `.ci/run` installs what it needs and calls it.
 - `make synth`, `make layout`, `make backend` build the netlists, the placed
-  levels and the routed levels with GDS, LEF and timing views.
+  levels and the routed levels with GDS, LEF and timing views. The timing
+  views handed on are the router's, moved port by port to the safe side of
+  the routed netlist (`make bound-views-LEVEL`); `make port-arcs` compares
+  every port arc of both levels' final views with their netlists.
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs the
   whole sign-off of the bank, then of the top, then the own checks.
   `SIGNOFF_FLAGS=--release` makes it the release run.
