@@ -77,7 +77,9 @@ What changed, and why (runs r32 and r33):
 | Workload power at TT, engine | 388.5 mW | 388.4 mW | at most 440 mW |
 
 Release 1.1's port-arc figures were measured on r31's build against its
-sign-off parasitics, the bank's in r32 and the engine's in r33. The bank's setup and flat setup
+sign-off parasitics, the bank's in r32 and the engine's in r33. The engine's
+figures for its core `scan_out` early arcs rest on a netlist measure found
+faulty after the record (What stays open). The bank's setup and flat setup
 are 0.03 and 0.1 ps below release 1.1's: the worst flat setup path is the
 bank's own, and the bank's ECO, now extracting the vias as sign-off does,
 routed 199 nets again where it had 138 (r33). The tables by cell kind and
@@ -145,7 +147,7 @@ checks), unless the row names another run. Release 1.1's figures are in
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.054 ns, top +0.088 ns (1.1: +0.054, +0.056; 1.0: +0.027, +0.111; the top's cause under What stays open) |
 | Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.1: +0.004, +0.002; 1.0: +0.015, +0.012) |
 | Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.054 ns (SS), hold +0.003 ns (FF) (1.1: +0.054, +0.002) |
-| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 4.3 ps (engine) pessimistic |
+| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 4.3 ps (engine) pessimistic, the engine's `scan_out` early arcs measured with a fault (What stays open) |
 | Scan shift at 100 MHz | met | setup +4.596 ns at the top, hold as in functional mode; all 54 chains shift in simulation |
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (bench `latency`) |
 | Replacement spacing of one series | at most 4 cycles | 4 (bench `dr2`) |
@@ -202,6 +204,14 @@ checks), unless the row names another run. Release 1.1's figures are in
     alone, by design; flat timing of the engine gives their real slack.
 - Release 1.2's release run, from a clean checkout of the commit that holds
   r33's record, has not been made.
+- A fault of the port-arc measure, found after r33's record: in the
+  engine's flat sessions, a clock slew set after the parasitics are read
+  again is timed about 80 ps late on the banks' clock trees. The engine's
+  bound therefore moved the early arcs of its 48 core `scan_out` ports up to
+  66 ps (SS) later than the netlist's, which may be optimistic for hold
+  behind them; `make port-arcs` reads the netlist the same way and did not
+  see it. The bank's views are not affected. To mend before the release run
+  (runs/r33_record.rst).
 - The views are bounded and compared at output loads of 0.5 to 16 fF and
   clock slews of 5 to 40 ps, in the functional mode. The router's engine view
   was up to 72 ps optimistic on the scan ports and 39 ps on the ring and
