@@ -203,8 +203,8 @@ cover them.
 What the model leaves out, which the chip must time with the netlists:
 
 - Hold behind the 48 core ``scan_out`` ports. Their early arcs in the views
-  of release 1.2's design were moved by a netlist figure that the timer read
-  about 80 ps late after the parasitics were read again (run r33), so they
+  of release 1.2's design were moved by a netlist figure that read the
+  banks' clock trees about 80 ps late (run r33), so they
   may be up to 66 ps (SS) and 34 ps (FF) later than the netlist's.
 
 - The engine's register to register paths, of which it keeps a minimum

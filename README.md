@@ -205,8 +205,9 @@ checks), unless the row names another run. Release 1.1's figures are in
 - Release 1.2's release run, from a clean checkout of the commit that holds
   r33's record, has not been made.
 - A fault of the port-arc measure, found after r33's record: in the
-  engine's flat sessions, a clock slew set after the parasitics are read
-  again is timed about 80 ps late on the banks' clock trees. The engine's
+  engine's flat sessions, which read the parasitics again for each load,
+  the banks' clock trees read about 80 ps later than in a single flat
+  session of the same build (cause not found). The engine's
   bound therefore moved the early arcs of its 48 core `scan_out` ports up to
   66 ps (SS) later than the netlist's, which may be optimistic for hold
   behind them; `make port-arcs` reads the netlist the same way and did not
