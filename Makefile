@@ -177,14 +177,36 @@ ARC_EARLY_DERATE := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\) -cel
 ARC_LATE_DERATE  := $(shell sed -n 's/^set_timing_derate -late \([0-9.]*\) -cell_delay$$/\1/p' constraints/mqe_engine_func.sdc)
 
 # A session of level $(1) at corner $(2) in the folder $(3), with the
-# settings $(4) that name the source
+# settings $(4) that name the source, at the output loads $(5) (default
+# ARC_LOADS)
 define arc_session
 mkdir -p $(3) && \
 LEVEL=$(1) MODE=func CORNER=$(2) WORK_DIR=$(3) SDC=constraints/$(1)_func.sdc ROUTER_SDC=$($(1)_RESULTS)/6_final.sdc \
   LIBERTY_LIST=$(LIBRARY_DIR)/liberty_$(2).txt MACRO_LIBERTY='$(SRAM_LIBS)' ARC_TABLE=$(3)/arcs.tsv \
-  ARC_LOADS='$(ARC_LOADS)' ARC_SLEWS='$(ARC_SLEWS)' $(4) \
+  ARC_LOADS='$(or $(5),$(ARC_LOADS))' ARC_SLEWS='$(ARC_SLEWS)' $(4) \
   timeout $(OWN_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/port_arcs.tcl > $(3)/session.log 2>&1; \
 echo $$? > $(3)/status
+endef
+
+# Corner and load of a session's target, bound-session-LEVEL-CORNER-netlist-loadLOAD
+# or port-arcs-LEVEL-CORNER-netlist-loadLOAD
+arc_target_corner = $(word 4,$(subst -, ,$(1)))
+arc_target_load = $(patsubst load%,%,$(word 6,$(subst -, ,$(1))))
+
+# A netlist is timed in one session for each output load, in the folders
+# load-LOAD of $(1), since its parasitics are read once a session after the
+# load is set. The sessions' tables are joined into $(1)/arcs.tsv, and
+# $(1)/status is the first failing session's status, or 0.
+netlist_load_session = $(call arc_session,$(1),$(2),$(3)/load-$(5),$(4) OUTPUT_LOAD=$(5),$(5))
+define arc_join
+status=0; : > $(1)/arcs.tsv; : > $(1)/session.log; \
+for load in $(ARC_LOADS); do \
+  code=$$(cat $(1)/load-$$load/status 2>/dev/null || echo none); \
+  cat $(1)/load-$$load/session.log >> $(1)/session.log 2>/dev/null; \
+  if [ "$$code" != 0 ]; then echo "load $$load: session status $$code" >> $(1)/session.log; \
+    [ $$status != 0 ] || status=$$code; \
+  else cat $(1)/load-$$load/arcs.tsv >> $(1)/arcs.tsv; fi; \
+done; echo $$status > $(1)/status
 endef
 
 # Sources: the router's netlist and parasitics, sign-off's where it has run,
@@ -234,16 +256,24 @@ $(BUILD)/$(1)/backend/bound_views/done: $(BUILD)/$(1)/backend/bound_views/inputs
 
 bound-views-$(1): $(BUILD)/$(1)/backend/bound_views/done
 
-$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-netlist): bound-session-$(1)-%-netlist:
-	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-netlist,$$(call router_source,$(1)))
+$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-netlist): bound-session-$(1)-%-netlist: \
+  $(foreach load,$(ARC_LOADS),bound-session-$(1)-%-netlist-load$(load))
+	@$$(call arc_join,$(BUILD)/$(1)/backend/bound_views/$$*-netlist)
+
+$(foreach corner,$(ARC_CORNERS),$(foreach load,$(ARC_LOADS),bound-session-$(1)-$(corner)-netlist-load$(load))):
+	@$$(call netlist_load_session,$(1),$$(call arc_target_corner,$$@),$(BUILD)/$(1)/backend/bound_views/$$(call arc_target_corner,$$@)-netlist,$$(call router_source,$(1)),$$(call arc_target_load,$$@))
 
 $(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-raw): bound-session-$(1)-%-raw:
 	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-raw,$$(call view_source,$(1),$(CURDIR)/$(BUILD)/$(1)/backend/raw_views/$(1)_$$(VIEW_NAME.$$*).lib))
 
 # The comparison of every port arc of the level's final views with its final
 # netlist and sign-off's parasitics where sign-off has run
-$(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-netlist): port-arcs-$(1)-%-netlist: $(DONT_USE_FILE)
-	@$$(call arc_session,$(1),$$*,$$(OWN_DIR)/port-arcs/$(1)-$$*-netlist,$$(call final_source,$(1),$$*))
+$(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-netlist): port-arcs-$(1)-%-netlist: \
+  $(foreach load,$(ARC_LOADS),port-arcs-$(1)-%-netlist-load$(load))
+	@$$(call arc_join,$$(OWN_DIR)/port-arcs/$(1)-$$*-netlist)
+
+$(foreach corner,$(ARC_CORNERS),$(foreach load,$(ARC_LOADS),port-arcs-$(1)-$(corner)-netlist-load$(load))): $(DONT_USE_FILE)
+	@$$(call netlist_load_session,$(1),$$(call arc_target_corner,$$@),$$(OWN_DIR)/port-arcs/$(1)-$$(call arc_target_corner,$$@)-netlist,$$(call final_source,$(1),$$(call arc_target_corner,$$@)),$$(call arc_target_load,$$@))
 
 $(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-view): port-arcs-$(1)-%-view: $(DONT_USE_FILE)
 	@$$(call arc_session,$(1),$$*,$$(OWN_DIR)/port-arcs/$(1)-$$*-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$$*).lib))
@@ -280,7 +310,8 @@ test-port-arcs: $(DONT_USE_FILE)
 	@mkdir -p $(TEST_DIR)/port-arcs
 	@python3 tests/cases/early_view_arc.py $(mqe_bank_FINAL)/mqe_bank_fast.lib 'rpt_data[16]' -30 $(TEST_DIR)/port-arcs/mqe_bank_fast.lib
 	@$(call arc_session,mqe_bank,FF,$(TEST_DIR)/port-arcs/view,$(call view_source,mqe_bank,$(CURDIR)/$(TEST_DIR)/port-arcs/mqe_bank_fast.lib))
-	@$(call arc_session,mqe_bank,FF,$(TEST_DIR)/port-arcs/netlist,$(call final_source,mqe_bank,FF))
+	@$(foreach load,$(ARC_LOADS),$(call netlist_load_session,mqe_bank,FF,$(TEST_DIR)/port-arcs/netlist,$(call final_source,mqe_bank,FF),$(load)) &&) true
+	@$(call arc_join,$(TEST_DIR)/port-arcs/netlist)
 	@$(call arc_status,$(TEST_DIR)/port-arcs/view); $(call arc_status,$(TEST_DIR)/port-arcs/netlist)
 	@if scripts/view_arcs compare $(TEST_DIR)/port-arcs/view/arcs.tsv $(TEST_DIR)/port-arcs/netlist/arcs.tsv \
 	    --level mqe_bank --corner FF --limit $(ARC_LIMIT_PS) > $(TEST_DIR)/port-arcs/comparison.txt; then \

@@ -1466,7 +1466,11 @@ derates already. ``make bound-views-LEVEL`` then times every port bit of
 the level twice at each corner, in the routed netlist with its extracted
 parasitics (the engine flat, with its banks) and in the router's view under a
 wrapper, at each edge of the port's data, three output loads (0.5, 4 and
-16 fF) and two clock slews at the clock ports (5 and 40 ps). Each arc and
+16 fF) and two clock slews at the clock ports (5 and 40 ps). The netlist is
+timed in one session for each load, with the load set before the parasitics
+are read, and read once: a second reading in the same session timed the
+banks' clock trees about 80 ps late (found after run r33, mended in r34).
+Each arc and
 check of the view is then moved by the worst difference of that port, edge
 and side over the six contexts, less a guard of 0.5 ps, toward the safe
 side. Each clock-to-output group is written twice, once moved for early

@@ -45,8 +45,8 @@ foreach library [setting MACRO_LIBERTY] {
 }
 
 # Parasitics: the block's under each instance, the top's, and then the nets
-# that cross the block's edge, each joined into one network. Read again after
-# a change of load on a port, which the timer otherwise leaves out.
+# that cross the block's edge, each joined into one network. Read once a
+# session, after the output load is set.
 proc read_parasitics {} {
   global block block_instances spef work corner root
   if {$block ne "none"} {
@@ -168,6 +168,14 @@ if {$view ne "none"} {
       puts "no instance of $block in $level"
       exit 2
     }
+  }
+  # A load on every output, set before the only reading of the parasitics:
+  # a change of load needs them read again, and a second reading in one
+  # session timed the banks' clock trees about 80 ps late (run r33)
+  set output_load [setting OUTPUT_LOAD none]
+  if {$output_load ne "none"} {
+    set_load $output_load [all_outputs]
+    puts [format "  %-16s %s" "output load" "$output_load fF"]
   }
   read_parasitics
   check_crossing_wires

@@ -82,10 +82,14 @@ set sta_recovery_removal_checks_enabled 1
 set_cmd_units -time ps -capacitance fF
 
 # Contexts: a load on every output (fF) and a slew at the clock ports (ps).
-# The parasitics are read again after each load, which the timer would
-# otherwise leave out of the delays.
+# A netlist is timed at one load a session, set before its parasitics are
+# read (OUTPUT_LOAD, scripts/final_load.tcl); a view at every load.
 set loads [setting ARC_LOADS "0.5 4 16"]
 set slews [setting ARC_SLEWS "5 40"]
+if {$source eq "netlist" && ([llength $loads] != 1 || [lindex $loads 0] ne $output_load)} {
+  puts "a netlist session takes one load, its OUTPUT_LOAD: ARC_LOADS is '$loads', OUTPUT_LOAD '$output_load'"
+  exit 2
+}
 
 # A figure for each port, edge of the port's data and context. Inputs: setup
 # is the period less the setup slack, hold the hold slack's opposite.
@@ -103,9 +107,8 @@ set channel [open $table w]
 set rows 0
 set contexts {}
 foreach load $loads {
- set_load $load [all_outputs]
- if {$source eq "netlist"} {
-   read_parasitics
+ if {$source eq "view"} {
+   set_load $load [all_outputs]
  }
  foreach slew $slews {
   set context $load/$slew
