@@ -143,15 +143,16 @@ ci:
 feed-points:
 	scripts/feed_points $(BUILD)/mqe_engine/final/mqe_engine.def signoff/mqe_engine_power.toml
 
-# Every level from a clean checkout to GDS, then the whole sign-off of the bank,
-# then of the top, then the project's own checks. Runs outside CI.
+# Every level from a clean checkout to GDS with its bounded views, then the
+# whole sign-off of the bank, then of the top, then the project's own checks,
+# of which port-arcs reads both levels' views. Runs outside CI.
 .PHONY: signoff
 # SIGNOFF_FLAGS takes --record or --release for a run that decides
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory backend
+	$(MAKE) --no-print-directory backend views-mqe_engine
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mqe_bank.toml
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mqe_engine.toml
 	$(MAKE) --no-print-directory own-checks
@@ -285,7 +286,7 @@ $(foreach level,$(ARC_LEVELS),$(eval $(call BOUND_VIEWS_LEVEL,$(level))))
 # ARC_LIMIT_PS pessimistic; TT is shown for information. The worst of each
 # port and figure goes to $(OWN_DIR)/port-arcs/LEVEL_CORNER.tsv.
 .PHONY: port-arcs
-port-arcs:
+port-arcs: views-mqe_bank views-mqe_engine
 	@$(MAKE) --no-print-directory -j $(ARC_JOBS) $(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_CORNERS),port-arcs-$(level)-$(corner)-netlist port-arcs-$(level)-$(corner)-view))
 	@status=0; for level in $(ARC_LEVELS); do for corner in $(ARC_CORNERS); do \
 	  folder=$(OWN_DIR)/port-arcs; \
