@@ -154,9 +154,9 @@ against them (``signoff/mqe_engine.toml`` reads
 
 ``make port-arcs`` holds the final views of both levels against their final
 netlists and sign-off's parasitics at every port bit, edge and context. The
-comparison of release 1.2's design is in run r33 (``runs/r33_record.rst``, with
-every port's worst figures in ``runs/r33_port_arcs``); its worst figures are
-(ps; optimism is how far a view is on the unsafe side):
+comparison of release 1.2 is in its release run, r34 (``runs/r34_release.rst``,
+with every port's worst figures in ``runs/r34_port_arcs``); its worst figures
+are (ps; optimism is how far a view is on the unsafe side):
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +169,15 @@ every port's worst figures in ``runs/r33_port_arcs``); its worst figures are
    * - ``mqe_engine``
      - SS
      - -0.49, none optimistic
-     - 4.31 (late arc of ``scan_out[24]``)
+     - 2.56 (late arc of ``scan_out[25]``)
    * - ``mqe_engine``
      - FF
      - -0.49, none optimistic
-     - 2.21 (late arc of ``scan_out[7]``)
+     - 1.48 (late arc of ``ack_data[95]``)
    * - ``mqe_engine``
      - TT
      - -0.49, none optimistic
-     - 2.58
+     - 1.70
    * - ``mqe_bank``
      - SS
      - -0.49, none optimistic
@@ -191,21 +191,18 @@ every port's worst figures in ``runs/r33_port_arcs``); its worst figures are
      - -0.49, none optimistic
      - 1.24
 
-The router's own engine view, before it was bounded, was up to 70 ps
-optimistic at SS on the scan ports, whose chains run through the banks, and
-up to 20 ps on the ``in_`` and ring inputs (run r32). The chip must not use
-a view of the engine that has not been bounded.
+The router's own engine view, before it was bounded, was up to 17.1 ps
+optimistic at SS (hold at the ``in_data`` inputs) and 9.2 ps on the early
+arcs of ``scan_out``, whose chains run through the banks (run r34). The
+figures of up to 72 ps on the scan ports that runs r32 and r33 gave came from
+a fault of the netlist measure, mended in commit 6da68fd. The chip must not
+use a view of the engine that has not been bounded.
 
 Where the chip's loads or its clock slew lie outside those contexts, the
 arcs come from the tables beyond the measured points; the comparison does not
 cover them.
 
 What the model leaves out, which the chip must time with the netlists:
-
-- Hold behind the 48 core ``scan_out`` ports. Their early arcs in the views
-  of release 1.2's design were moved by a netlist figure that read the
-  banks' clock trees about 80 ps late (run r33), so they
-  may be up to 66 ps (SS) and 34 ps (FF) later than the netlist's.
 
 - The engine's register to register paths, of which it keeps a minimum
   period of ``core_clk`` and ``ring_clk``.

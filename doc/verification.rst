@@ -184,7 +184,14 @@ each edge, three loads and two clock slews, and fails where a view is on the
 optimistic side at SS or FF or more than 20 ps pessimistic;
 ``make test-port-arcs`` moves the clock-to-output arcs of ``rpt_data[16]`` in
 the bank's fast view 30 ps earlier, and the comparison fails naming its late
-arcs, 31.0 ps optimistic (run r33).
+arcs, 31.0 ps optimistic (run r33, and again after the change of commit
+6da68fd). The netlist is timed in one session for each load, with its
+parasitics read once after the load is set; a netlist session given more
+than one load stops (status 2, seen on the bank at FF with loads 0.5 and
+4 fF, run r34). The measure was found to disagree with a single flat session
+only by timing a port by hand: a comparison of two of the project's own
+measures cannot show which is right, so a hand session of ``scan_out[16]``
+stands as the reference (915.8 ps at SS, 4 fF, 5 ps; run r34).
 
 Not covered by the benches: the hash seed's effect on which set a pair lands in
 (the seed is checked by read-back and by quotes still being found before the

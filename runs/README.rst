@@ -415,7 +415,18 @@ corner. Cells count placed standard cells without taps and fill.
      - not judged
      - 0 judged
      - 22,698 and 31,805
-     - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 4.3 ps pessimistic
+     - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 4.3 ps pessimistic (engine's scan ports on a faulty measure, mended in r34)
+   * - r34
+     - 6da68fd
+     - both
+     - release run from a clean clone: whole sign-off of each level with --release, SIGNOFF PASS; own checks met but port-arcs, which could not run before make handoff made the engine's views (met after it, on the same build); hand-off
+     - bank +0.054, top +0.088
+     - 0
+     - bank +0.006, top +0.003
+     - not judged
+     - 0 judged
+     - 22,698 and 31,805
+     - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 2.6 ps pessimistic; release bar not met (the own checks' order)
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -431,4 +442,4 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r27_record_cut_off.rst``, ``r28_record.rst``,
 ``r29_stopped_releases.rst``, ``r30_eco_derate.rst``,
 ``r31_release.rst``, ``r32_views_and_flat_wires.rst``,
-``r33_record.rst``.
+``r33_record.rst``, ``r34_release.rst`` (tables in ``r34_port_arcs``).

@@ -23,21 +23,27 @@ integration, with every hand-off view, are in
 
 Release 1.2 corrects the timing views of both levels and takes back the
 top's hold padding, with the function, limits, outlines and benches of
-release 1.1 unchanged. Its design is commit a3d357b. Run r33 built both
-levels from it in this checkout and ran the whole sign-off of each level
-with `--record`, which wrote `runs/signoff.csv`, and the project's own
-checks ([runs/r33_record.rst](runs/r33_record.rst)). The release run itself,
-from a clean checkout of the commit that holds that record, has not been
-made yet.
+release 1.1 unchanged. Its design is that of commit a3d357b, recorded by run
+r33 ([runs/r33_record.rst](runs/r33_record.rst)); commit 6da68fd mended the
+port-arc measure and bounded the engine's views again. Run r34, the release
+run of 6da68fd from a clean clone with an empty `build/`
+([runs/r34_release.rst](runs/r34_release.rst)), gave:
 
-- `mqe_bank`: SIGNOFF PASS in r33, with `--record`.
-- `mqe_engine`: SIGNOFF PASS in r33, with `--record`.
-- Own checks in r33: all met (flat timing in both modes at every corner,
-  port-register clocks, port arcs of both levels, SLVT share, final cell
-  audit, routed floorplan, scan shift through all 54 chains, reset X-check);
-  `make handoff` ran on the same build.
+- `mqe_bank`: SIGNOFF PASS in r34, with `--release`.
+- `mqe_engine`: SIGNOFF PASS in r34, with `--release`.
+- Own checks in r34: all met but `port-arcs`, which could not run inside
+  `make signoff`, since that commit made the engine's views only in
+  `make handoff`. Run again on the same build after `make handoff`, it was
+  met. Commit 3c15dc5 makes the views before the own checks.
+- `make handoff` ran on the same build.
 
-What changed, and why (runs r32 and r33):
+Release 1.2 is therefore not yet made: the release run of a commit with
+3c15dc5, whose `make signoff` must end with every own check met, is still to
+run. r34's build equals r33's in every file that sign-off reads (GDS and SPEF
+aside from the dates in their headers), and every sign-off figure of r34
+equals `runs/signoff.csv` to the digits it keeps.
+
+What changed, and why (runs r32 to r34):
 
 - Flat timing dropped the wire of every net that a bank drives: the join of
   the crossing nets named them after the bank's inner net, and the timer
@@ -63,12 +69,17 @@ What changed, and why (runs r32 and r33):
   the register that sign-off takes), and keeps 3 ps of hold in hand (was
   8). Its tree stage estimates clock wires at the M4 and M5 values they are
   routed on, not at the platform's 51 ohm/um.
+- The port-arc measure times the netlist in one session for each output
+  load, with the parasitics read once after the load is set: a second
+  reading in one session had timed the banks' clock trees about 80 ps late,
+  and moved the engine's `scan_out` early arcs up to 66 ps later than the
+  netlist (found after r33, mended in 6da68fd, r34).
 
-| Figure | Release 1.1 (r31) | Release 1.2's design (r33) | Target of release 1.2 |
+| Figure | Release 1.1 (r31) | Release 1.2's design (r33, r34) | Target of release 1.2 |
 |---|---|---|---|
 | Port arcs, worst optimism, bank SS / FF | 11.0 / 5.0 ps (hold, `ent_data[134]`) | none (-0.49 / -0.49 ps) | none |
-| Port arcs, worst optimism, engine SS / FF | 71.9 / 41.2 ps (scan ports; 38.8 / 32.7 ps elsewhere) | none (-0.49 / -0.49 ps) | none |
-| Port arcs, worst pessimism, bank / engine | 17.5 / 71.6 ps | 1.6 / 4.3 ps | at most 20 ps |
+| Port arcs, worst optimism, engine SS / FF | 38.8 / 32.7 ps (hold `ring_in_data[34]`, late `ring_out_data[27]`) | none (-0.49 / -0.49 ps) | none |
+| Port arcs, worst pessimism, bank / engine | 17.5 / 71.6 ps | 1.6 / 2.6 ps | at most 20 ps |
 | Hold buffers, bank / top | 126 / 2,524 | 155 / 965 | top at most 1,000 |
 | Placed cells, engine (8 banks and the top) | 215,400 | 213,389 (8 x 22,698 + 31,805) | at most 214,000 |
 | Setup slack, bank / top | +0.0537 / +0.0561 ns | +0.0536 / +0.0878 ns | not lower, or the cause |
@@ -76,14 +87,14 @@ What changed, and why (runs r32 and r33):
 | Flat setup (SS) / hold (FF) | +0.0537 / +0.0023 ns | +0.0536 / +0.0032 ns | not lower, or the cause |
 | Workload power at TT, engine | 388.5 mW | 388.4 mW | at most 440 mW |
 
-Release 1.1's port-arc figures were measured on r31's build against its
-sign-off parasitics, the bank's in r32 and the engine's in r33. The engine's
-figures for its core `scan_out` early arcs rest on a netlist measure found
-faulty after the record (What stays open). The bank's setup and flat setup
+Release 1.2's port-arc figures are r34's, made on the release build after
+`make handoff` (the views of r33 had the faulty measure). Release 1.1's were
+measured on r31's build against its sign-off parasitics, the bank's in r32
+and the engine's again in r34 with the mended measure. The bank's setup and flat setup
 are 0.03 and 0.1 ps below release 1.1's: the worst flat setup path is the
 bank's own, and the bank's ECO, now extracting the vias as sign-off does,
 routed 199 nets again where it had 138 (r33). The tables by cell kind and
-hold class are in [runs/r33_record.rst](runs/r33_record.rst).
+hold class are in [runs/r34_release.rst](runs/r34_release.rst).
 
 ## Release 1.1
 
@@ -136,9 +147,11 @@ with `--release`, every own check met
 
 ## Targets and measured figures
 
-Every figure is from run r33 on commit a3d357b, the sign-off record of
-release 1.2's design (whole sign-off of both levels, SIGNOFF PASS, and the own
-checks), unless the row names another run. Release 1.1's figures are in
+Every figure is from run r34, the release run of commit 6da68fd (whole
+sign-off of both levels with `--release`, SIGNOFF PASS, and the own checks,
+`port-arcs` after `make handoff`), unless the row names another run. r34's
+sign-off figures equal those of r33 on commit a3d357b, the record of the
+same design. Release 1.1's figures are in
 [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
 [runs/r20_release.rst](runs/r20_release.rst).
 
@@ -147,7 +160,7 @@ checks), unless the row names another run. Release 1.1's figures are in
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.054 ns, top +0.088 ns (1.1: +0.054, +0.056; 1.0: +0.027, +0.111; the top's cause under What stays open) |
 | Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.1: +0.004, +0.002; 1.0: +0.015, +0.012) |
 | Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.054 ns (SS), hold +0.003 ns (FF) (1.1: +0.054, +0.002) |
-| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 4.3 ps (engine) pessimistic, the engine's `scan_out` early arcs measured with a fault (What stays open) |
+| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic |
 | Scan shift at 100 MHz | met | setup +4.596 ns at the top, hold as in functional mode; all 54 chains shift in simulation |
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (bench `latency`) |
 | Replacement spacing of one series | at most 4 cycles | 4 (bench `dr2`) |
@@ -202,22 +215,15 @@ checks), unless the row names another run. Release 1.1's figures are in
   - bank hold +0.006 ns (1.0: +0.015): the `ent_` inputs, whose derived
     minimum budget of 25 ps leaves them at the repair's margin in the bank
     alone, by design; flat timing of the engine gives their real slack.
-- Release 1.2's release run, from a clean checkout of the commit that holds
-  r33's record, has not been made.
-- A fault of the port-arc measure, found after r33's record: in the
-  engine's flat sessions, which read the parasitics again for each load,
-  the banks' clock trees read about 80 ps later than in a single flat
-  session of the same build (cause not found). The engine's
-  bound therefore moved the early arcs of its 48 core `scan_out` ports up to
-  66 ps (SS) later than the netlist's, which may be optimistic for hold
-  behind them; `make port-arcs` reads the netlist the same way and did not
-  see it. The bank's views are not affected. To mend before the release run
-  (runs/r33_record.rst).
+- Release 1.2's release run. r34 gave SIGNOFF PASS at both levels with
+  `--release`, but its `make signoff` ended with `port-arcs` unable to run,
+  since the engine's views were made only by `make handoff` (met when run
+  after it, on the same build). Commit 3c15dc5 mends the order; the release
+  run of a commit with it was not made (about 3.5 hours).
 - The views are bounded and compared at output loads of 0.5 to 16 fF and
   clock slews of 5 to 40 ps, in the functional mode. The router's engine view
-  was up to 72 ps optimistic on the scan ports and 39 ps on the ring and
-  `in_` inputs before it was bounded; those differences were measured, not
-  traced path by path (r32, r33).
+  was up to 17.1 ps optimistic (hold at the `in_data` inputs, SS) before it
+  was bounded; that difference was measured, not traced path by path (r34).
 - The memories' timing and power rest on the kit's typical-only views, so
   every figure through them is an estimate, and the memories have no layout.
 - The IR analysis assumes the chip's bumps on a 50 um grid per rail, each a
