@@ -40,6 +40,7 @@ help:
 	@echo "make bound-views-LEVEL  the level's timing views moved to the safe side of its routed netlist"
 	@echo "make port-arcs     every port arc of both levels' views against their netlists, SS FF TT"
 	@echo "make test-port-arcs  the port-arc comparison must fail on a view with an early arc"
+	@echo "make port-arcs-drivers  probe: the views' input checks with other input drivers (SS, FF)"
 	@echo "make handoff       every hand-off view of both levels (build/handoff)"
 	@echo "make images        pictures of both routed levels in runs/images"
 
@@ -336,6 +337,49 @@ CLOCK_CORNERS := SS FF
 
 final_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v) $($(1)_RESULTS)/6_final.v)
 final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $($(1)_RESULTS)/6_final_rcx.spef)
+
+# A probe of the views' input checks under other input drivers than the
+# constraints' own: each level's final views against its netlist at SS and
+# FF, with every data input driven by a cell of ARC_PROBE_DRIVERS in place of
+# the functional constraints' driving cell, at an output load of 4 fF and
+# clock slews of ARC_SLEWS. Outside the own checks: the views are bounded at
+# the constraints' driver, and this probe shows how far that holds. The
+# worst of each port and figure goes to $(OWN_DIR)/port-arcs-drivers.
+ARC_PROBE_DRIVERS := BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+ARC_PROBE_LOAD    := 4
+probe_sdc = $(OWN_DIR)/port-arcs-drivers/$(1)_func_$(2).sdc
+define PROBE_DRIVER_SESSIONS
+port-arcs-drivers-$(1)-$(2)-$(3): $(DONT_USE_FILE)
+	@mkdir -p $(OWN_DIR)/port-arcs-drivers
+	@sed 's/^set_driving_cell -lib_cell [A-Za-z0-9_]* /set_driving_cell -lib_cell $(3) /' constraints/$(1)_func.sdc > $(call probe_sdc,$(1),$(3))
+	@grep -q '^set_driving_cell -lib_cell $(3) ' $(call probe_sdc,$(1),$(3)) || \
+	  { echo "no driving cell to replace in constraints/$(1)_func.sdc"; exit 1; }
+	@$$(call arc_session,$(1),$(2),$(OWN_DIR)/port-arcs-drivers/$(1)-$(2)-$(3)-netlist,$$(call final_source,$(1),$(2)) \
+	  SDC=$(call probe_sdc,$(1),$(3)) OUTPUT_LOAD=$(ARC_PROBE_LOAD),$(ARC_PROBE_LOAD))
+	@$$(call arc_session,$(1),$(2),$(OWN_DIR)/port-arcs-drivers/$(1)-$(2)-$(3)-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$(2)).lib) \
+	  SDC=$(call probe_sdc,$(1),$(3)),$(ARC_PROBE_LOAD))
+endef
+$(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_JUDGED_CORNERS),$(foreach driver,$(ARC_PROBE_DRIVERS),\
+  $(eval $(call PROBE_DRIVER_SESSIONS,$(level),$(corner),$(driver))))))
+
+.PHONY: port-arcs-drivers
+port-arcs-drivers: views-mqe_bank views-mqe_engine
+	@$(MAKE) --no-print-directory -j $(ARC_JOBS) $(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_JUDGED_CORNERS),\
+	  $(foreach driver,$(ARC_PROBE_DRIVERS),port-arcs-drivers-$(level)-$(corner)-$(driver))))
+	@status=0; folder=$(OWN_DIR)/port-arcs-drivers; \
+	for level in $(ARC_LEVELS); do for corner in $(ARC_JUDGED_CORNERS); do for driver in $(ARC_PROBE_DRIVERS); do \
+	  run=$$folder/$$level-$$corner-$$driver; \
+	  for source in netlist view; do \
+	    code=$$(cat $$run-$$source/status 2>/dev/null || echo none); \
+	    if [ "$$code" != 0 ]; then echo "port_arcs $$level $$corner $$driver $$source: could not run (status $$code)"; \
+	      grep -v '^Warning' $$run-$$source/session.log | tail -n 5; status=1; continue 2; fi; \
+	  done; \
+	  echo "inputs driven by $$driver:"; \
+	  scripts/view_arcs compare $$run-view/arcs.tsv $$run-netlist/arcs.tsv --level $$level --corner $$corner \
+	    --limit $(ARC_LIMIT_PS) --table $$folder/$${level}_$${corner}_$$driver.tsv > $$folder/$${level}_$${corner}_$$driver.txt || status=1; \
+	  cat $$folder/$${level}_$${corner}_$$driver.txt; \
+	done; done; done; \
+	echo "port-arcs-drivers: $$([ $$status = 0 ] && echo met || echo MISS)"; exit $$status
 
 # A timer session of level $(1) in mode $(2) and corner $(3), with the script
 # $(4), in the folder $(5), and settings $(6) in place of the defaults; the
