@@ -154,9 +154,10 @@ against them (``signoff/mqe_engine.toml`` reads
 
 ``make port-arcs`` holds the final views of both levels against their final
 netlists and sign-off's parasitics at every port bit, edge and context. The
-comparison of release 1.2 is in its release run, r34 (``runs/r34_release.rst``,
-with every port's worst figures in ``runs/r34_port_arcs``); its worst figures
-are (ps; optimism is how far a view is on the unsafe side):
+comparison of release 1.2 is in its release run, r35 (``runs/r35_release.rst``;
+every port's worst figures are in ``runs/r34_port_arcs``, which r35's tables
+equal byte for byte). Its worst figures are (ps; optimism is how far a view
+is on the unsafe side):
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +203,73 @@ Where the chip's loads or its clock slew lie outside those contexts, the
 arcs come from the tables beyond the measured points; the comparison does not
 cover them.
 
+Input drivers
+~~~~~~~~~~~~~
+
+The views are bounded, and ``make port-arcs`` compares them, with every data
+input driven by ``BUFx4_ASAP7_75t_R``, the functional constraints' driving
+cell. The router writes an input's checks from an ideal source at the port,
+so the wire from the port to the first cell inside is in the check tables,
+and it gives the pin that wire's whole capacitance. A driver ahead of the
+view then drives that capacitance lumped, where in the netlist the wire's
+resistance shields the driver from the wire's far end. In the view the data
+therefore arrives later than in the netlist, the more so the longer the wire
+and the weaker the driver. That is where the router's view was up to
+17.1 ps optimistic: at ``in_data[217]``, whose pin carries 24.3 fF, the
+raw view's hold table at 5 ps of data slew (500.4 ps) equals the netlist's hold from an ideal source
+at the port (500.5 ps), while with the BUFx4 driver the netlist needs
+469.8 ps and the raw view 454.7 ps (hand sessions, falling data, SS, run
+r35's record). Over the engine's 308 data inputs outside the scan chains, the
+raw view's checks follow the pin capacitance with a correlation of 0.91 to
+0.97, about 0.5 ps a femtofarad at SS and 0.3 at FF
+(``scripts/port_wire_offsets``, run r35). The engine's inputs carry up to
+32.1 fF (``ring_in_data[26]``), 173 of them more than 10 fF; the bank's at most
+5.8 fF.
+
+The bound takes that difference out for the BUFx4 driver only.
+``make port-arcs-drivers`` compares the final views again with every data
+input driven by ``BUFx2_ASAP7_75t_R`` or ``BUFx12f_ASAP7_75t_R``, at 4 fF on
+the outputs and 5 and 40 ps of clock slew (run r35). The bank's views stay on
+the safe side with both, at most 0.9 ps pessimistic. The engine's do not
+(ps, worst optimism):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Driver of the inputs
+     - Corner
+     - Hold
+     - Setup
+   * - ``BUFx2_ASAP7_75t_R``
+     - SS
+     - 5.33 (``in_data[217]``)
+     - 1.87 (``scan_in[6]``)
+   * - ``BUFx2_ASAP7_75t_R``
+     - FF
+     - 4.29 (``in_data[198]``)
+     - none (-0.07)
+   * - ``BUFx12f_ASAP7_75t_R``
+     - SS
+     - 0.28 (``in_data[137]``)
+     - 8.15 (``in_data[217]``)
+   * - ``BUFx12f_ASAP7_75t_R``
+     - FF
+     - none (-0.27)
+     - 4.94 (``in_data[198]``)
+
+The clock-to-output arcs do not depend on the input driver and stay on the
+safe side. The chip must therefore drive the engine's data inputs
+(``in_``, ``ring_in_``, ``ack_ready``, ``rpt_ready`` and ``scan_in``) with
+cells of BUFx4's strength, or time them with the engine's netlists and
+parasitics, or, with drivers between BUFx2 and BUFx12f, time
+them with 6 ps more hold margin and 9 ps more setup margin. Outside that
+range of drivers the difference was not measured.
+
 What the model leaves out, which the chip must time with the netlists:
 
+- The engine's data inputs with a driver other than BUFx4's strength, unless
+  it takes the margins above (input drivers).
 - The engine's register to register paths, of which it keeps a minimum
   period of ``core_clk`` and ``ring_clk``.
 - Scan shift, since it is written from the functional constraints. Shift is

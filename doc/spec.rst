@@ -1488,6 +1488,22 @@ arc later, a late arc earlier, a setup or hold check looser than the
 netlist's) at SS and FF, and none more than 20 ps pessimistic. TT is shown
 for information.
 
+Every session drives the data inputs with the functional constraints'
+driving cell, ``BUFx4_ASAP7_75t_R``, so the views are bounded for that
+driver. The router writes an input's checks from an ideal source at the port,
+with the wire from the port to the first cell in the tables and its whole
+capacitance on the pin, so a driver ahead of a view counts the wire as a
+lumped load on top of the wire's delay in the tables. The raw views' input
+checks follow the pin capacitance by about 0.5 ps a femtofarad at SS and
+0.3 at FF (``scripts/port_wire_offsets``, run r35), and the engine's input
+pins carry up to 32.1 fF where the bank's carry at most 5.8 fF, since the
+engine's input buffers stand away from its pins. ``make port-arcs-drivers``
+drives the inputs with ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R``
+instead: the bank's views stay on the safe side, and the engine's are up to
+5.33 ps optimistic for hold and 8.15 ps for setup at SS (run r35). The
+integration notes give the chip's margins. It is a probe outside the own
+checks, and a listed miss.
+
 The repair margins count from extraction that equals sign-off's: the ECO
 and the final parasitics of both levels are extracted in OpenROAD from the
 level's DEF with the platform's via resistances (``flow/scripts/extract_rc.tcl``),

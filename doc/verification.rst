@@ -157,7 +157,9 @@ The record run r28 (commit f8958e3) and the release run r31 of release 1.1
 read enable above and the ``mqe_ring_commit`` and ``mqe_bank_clear`` mutants
 of the first list, and 28 of 30 and 18 of 20 in the engine, whose four
 survivors are the ``mqe_ack_seq``, ``mqe_bank_entry_pipe``, ``mqe_ring_node``
-and ``mqe_bank_input`` mutants of the first list.
+and ``mqe_bank_input`` mutants of the first list. The record run r33 and the
+release runs r34 and r35 of release 1.2 gave the same counts and the same
+survivors at both levels.
 
 Own checks of the netlists
 ==========================
@@ -192,6 +194,13 @@ than one load stops (status 2, seen on the bank at FF with loads 0.5 and
 only by timing a port by hand: a comparison of two of the project's own
 measures cannot show which is right, so a hand session of ``scan_out[16]``
 stands as the reference (915.8 ps at SS, 4 fF, 5 ps; run r34).
+``make port-arcs-drivers`` runs the same comparison with the data inputs
+driven by ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` in place of the
+constraints' ``BUFx4_ASAP7_75t_R``, at SS and FF. It is a probe, outside the
+own checks, and it fails: the engine's input checks are up to 5.33 ps
+optimistic for hold with BUFx2 and 8.15 ps for setup with BUFx12f at SS
+(run r35). That stays a listed miss; the integration notes give its cause
+and the chip's margins.
 
 Not covered by the benches: the hash seed's effect on which set a pair lands in
 (the seed is checked by read-back and by quotes still being found before the

@@ -427,6 +427,17 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 22,698 and 31,805
      - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 2.6 ps pessimistic; release bar not met (the own checks' order)
+   * - r35
+     - 8e863fd
+     - both
+     - release run of release 1.2 from a clean clone: whole sign-off of each level with --release, SIGNOFF PASS; every own check met; hand-off
+     - bank +0.054, top +0.088
+     - 0
+     - bank +0.006, top +0.003
+     - not judged
+     - 0 judged
+     - 22,698 and 31,805
+     - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 2.6 ps pessimistic; with BUFx2 or BUFx12f driving the inputs, the engine's views up to 5.3 ps (hold) and 8.2 ps (setup) optimistic (probe, listed miss)
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -442,4 +453,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r27_record_cut_off.rst``, ``r28_record.rst``,
 ``r29_stopped_releases.rst``, ``r30_eco_derate.rst``,
 ``r31_release.rst``, ``r32_views_and_flat_wires.rst``,
-``r33_record.rst``, ``r34_release.rst`` (tables in ``r34_port_arcs``).
+``r33_record.rst``, ``r34_release.rst`` (tables in ``r34_port_arcs``),
+``r35_release.rst`` (probe tables in ``r35_port_arcs_drivers``).

@@ -19,31 +19,34 @@ integration, with every hand-off view, are in
 [doc/integration.rst](doc/integration.rst). Runs and their records are in
 [runs/](runs/README.rst).
 
-## Release 1.2, in preparation
+## Release 1.2
 
-Release 1.2 corrects the timing views of both levels and takes back the
-top's hold padding, with the function, limits, outlines and benches of
-release 1.1 unchanged. Its design is that of commit a3d357b, recorded by run
-r33 ([runs/r33_record.rst](runs/r33_record.rst)); commit 6da68fd mended the
-port-arc measure and bounded the engine's views again. Run r34, the release
-run of 6da68fd from a clean clone with an empty `build/`
-([runs/r34_release.rst](runs/r34_release.rst)), gave:
+Release 1.2 is commit 8e863fd. It corrects the timing views of both levels
+and takes back the top's hold padding, with the function, limits, outlines
+and benches of release 1.1 unchanged. Its release run, r35, started from a
+clean clone of the commit with an empty `build/`, beside a copy of the locked
+files: `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS with
+their views and ran the whole sign-off and every own check, and
+`make handoff` then ran on the same build
+([runs/r35_release.rst](runs/r35_release.rst)).
 
-- `mqe_bank`: SIGNOFF PASS in r34, with `--release`.
-- `mqe_engine`: SIGNOFF PASS in r34, with `--release`.
-- Own checks in r34: all met but `port-arcs`, which could not run inside
-  `make signoff`, since that commit made the engine's views only in
-  `make handoff`. Run again on the same build after `make handoff`, it was
-  met. Commit 3c15dc5 makes the views before the own checks.
-- `make handoff` ran on the same build.
+- `mqe_bank`: SIGNOFF PASS in r35, with `--release`.
+- `mqe_engine`: SIGNOFF PASS in r35, with `--release`.
+- Own checks in r35: all met, `port-arcs` among them.
+- `make handoff` ran on the same build, with `check-sdc` met at both levels.
 
-Release 1.2 is therefore not yet made: the release run of a commit with
-3c15dc5, whose `make signoff` must end with every own check met, is still to
-run. r34's build equals r33's in every file that sign-off reads (GDS and SPEF
-aside from the dates in their headers), and every sign-off figure of r34
-equals `runs/signoff.csv` to the digits it keeps.
+The figures in `runs/signoff.csv` that the release run was held to were
+written by r33 on commit a3d357b ([runs/r33_record.rst](runs/r33_record.rst)),
+whose design 8e863fd holds unchanged; r35's build equals r33's in every file
+that sign-off reads (GDS and SPEF aside from the dates in their headers),
+and every sign-off figure of r35 equals the record to the digits it keeps.
+The run before it, r34 on commit 6da68fd
+([runs/r34_release.rst](runs/r34_release.rst)), also passed sign-off at
+both levels, but its `make signoff` could not run `port-arcs`, since that
+commit made the engine's views only in `make handoff`; 3c15dc5 mended the
+order.
 
-What changed, and why (runs r32 to r34):
+What changed, and why (runs r32 to r35):
 
 - Flat timing dropped the wire of every net that a bank drives: the join of
   the crossing nets named them after the bank's inner net, and the timer
@@ -75,7 +78,7 @@ What changed, and why (runs r32 to r34):
   and moved the engine's `scan_out` early arcs up to 66 ps later than the
   netlist (found after r33, mended in 6da68fd, r34).
 
-| Figure | Release 1.1 (r31) | Release 1.2's design (r33, r34) | Target of release 1.2 |
+| Figure | Release 1.1 (r31) | Release 1.2 (r35) | Target of release 1.2 |
 |---|---|---|---|
 | Port arcs, worst optimism, bank SS / FF | 11.0 / 5.0 ps (hold, `ent_data[134]`) | none (-0.49 / -0.49 ps) | none |
 | Port arcs, worst optimism, engine SS / FF | 38.8 / 32.7 ps (hold `ring_in_data[34]`, late `ring_out_data[27]`) | none (-0.49 / -0.49 ps) | none |
@@ -87,14 +90,16 @@ What changed, and why (runs r32 to r34):
 | Flat setup (SS) / hold (FF) | +0.0537 / +0.0023 ns | +0.0536 / +0.0032 ns | not lower, or the cause |
 | Workload power at TT, engine | 388.5 mW | 388.4 mW | at most 440 mW |
 
-Release 1.2's port-arc figures are r34's, made on the release build after
-`make handoff` (the views of r33 had the faulty measure). Release 1.1's were
-measured on r31's build against its sign-off parasitics, the bank's in r32
-and the engine's again in r34 with the mended measure. The bank's setup and flat setup
-are 0.03 and 0.1 ps below release 1.1's: the worst flat setup path is the
-bank's own, and the bank's ECO, now extracting the vias as sign-off does,
-routed 199 nets again where it had 138 (r33). The tables by cell kind and
-hold class are in [runs/r34_release.rst](runs/r34_release.rst).
+Release 1.2's figures are r35's; its port-arc figures come from the own
+check `port-arcs` inside its `make signoff`, with the inputs driven by the
+constraints' BUFx4. Release 1.1's were measured on r31's build against its
+sign-off parasitics, the bank's in r32 and the engine's again in r34 with
+the mended measure. The bank's setup and flat setup are 0.03 and 0.1 ps
+below release 1.1's: the worst flat setup path is the bank's own, and the
+bank's ECO, now extracting the vias as sign-off does, routed 199 nets again
+where it had 138 (r33). The tables by cell kind and hold class are in
+[runs/r35_release.rst](runs/r35_release.rst). With other input drivers the
+engine's views are not all on the safe side (What stays open).
 
 ## Release 1.1
 
@@ -147,20 +152,19 @@ with `--release`, every own check met
 
 ## Targets and measured figures
 
-Every figure is from run r34, the release run of commit 6da68fd (whole
-sign-off of both levels with `--release`, SIGNOFF PASS, and the own checks,
-`port-arcs` after `make handoff`), unless the row names another run. r34's
-sign-off figures equal those of r33 on commit a3d357b, the record of the
-same design. Release 1.1's figures are in
-[runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
-[runs/r20_release.rst](runs/r20_release.rst).
+Every figure is from run r35, the release run of commit 8e863fd (whole
+sign-off of both levels with `--release`, SIGNOFF PASS, and every own
+check), unless the row names another run. r35's sign-off figures equal those
+of r33 on commit a3d357b, the record of the same design. Release 1.1's
+figures are in [runs/r31_release.rst](runs/r31_release.rst) and release
+1.0's in [runs/r20_release.rst](runs/r20_release.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.054 ns, top +0.088 ns (1.1: +0.054, +0.056; 1.0: +0.027, +0.111; the top's cause under What stays open) |
 | Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.1: +0.004, +0.002; 1.0: +0.015, +0.012) |
 | Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.054 ns (SS), hold +0.003 ns (FF) (1.1: +0.054, +0.002) |
-| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic |
+| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic, inputs driven by BUFx4 (other drivers under What stays open) |
 | Scan shift at 100 MHz | met | setup +4.596 ns at the top, hold as in functional mode; all 54 chains shift in simulation |
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (bench `latency`) |
 | Replacement spacing of one series | at most 4 cycles | 4 (bench `dr2`) |
@@ -215,15 +219,23 @@ same design. Release 1.1's figures are in
   - bank hold +0.006 ns (1.0: +0.015): the `ent_` inputs, whose derived
     minimum budget of 25 ps leaves them at the repair's margin in the bank
     alone, by design; flat timing of the engine gives their real slack.
-- Release 1.2's release run. r34 gave SIGNOFF PASS at both levels with
-  `--release`, but its `make signoff` ended with `port-arcs` unable to run,
-  since the engine's views were made only by `make handoff` (met when run
-  after it, on the same build). Commit 3c15dc5 mends the order; the release
-  run of a commit with it was not made (about 3.5 hours).
+- The engine's views hold only for input drivers of BUFx4's strength, the
+  constraints' driving cell at which they are bounded. The router writes an
+  input's checks from an ideal source at the port, with the port's wire in
+  the tables and its whole capacitance on the pin, so a driver ahead of the
+  view drives that wire as a lumped load on top of its delay in the tables;
+  the raw views' input checks follow the pin
+  capacitance by about 0.5 ps a femtofarad at SS (`scripts/port_wire_offsets`),
+  and the engine's input pins carry up to 32.1 fF, since its input buffers
+  stand away from the pins (the bank's: at most 5.8 fF). With the inputs
+  driven by BUFx2 or BUFx12f, `make port-arcs-drivers` finds the engine's
+  input checks up to 5.33 ps optimistic for hold and 8.15 ps for setup at SS,
+  4.29 and 4.94 ps at FF; the bank's stay safe (r35). That probe is a listed
+  miss. The integration notes give the chip's margins; the fix is to place
+  the engine's input buffers at its pins, or to bound the views over a range
+  of drivers.
 - The views are bounded and compared at output loads of 0.5 to 16 fF and
-  clock slews of 5 to 40 ps, in the functional mode. The router's engine view
-  was up to 17.1 ps optimistic (hold at the `in_data` inputs, SS) before it
-  was bounded; that difference was measured, not traced path by path (r34).
+  clock slews of 5 to 40 ps, in the functional mode.
 - The memories' timing and power rest on the kit's typical-only views, so
   every figure through them is an estimate, and the memories have no layout.
 - The IR analysis assumes the chip's bumps on a 50 um grid per rail, each a
@@ -237,7 +249,8 @@ same design. Release 1.1's figures are in
   320 and 656 of the top's 3,280. The rest of each die is not checked by the
   deck, though sign-off compares every wire, via and cell of the GDS with the
   database. Markers of the rules that stock blocks break too are not judged:
-  35,375 markers in 12 rules in the bank and 1,181,610 in 14 rules at the top.
+  34,667 markers in 12 rules in the bank and 1,188,279 in 16 rules at the top
+  (r35).
 - LVS: the kit has no LVS deck. The command traces the GDS's metal and vias
   to the cells' pins and extracts no devices. The SRAM macros are black boxes
   taken as their LEF pins, in DRC and LVS alike.
@@ -247,8 +260,9 @@ same design. Release 1.1's figures are in
 - The top's timing in sign-off uses the bank's Liberty views; flat timing of
   both netlists is the project's own check, and `make port-arcs` holds both
   levels' views against their netlists at loads of 0.5 to 16 fF and clock
-  slews of 5 to 40 ps. Outside those contexts the views' tables are not
-  compared.
+  slews of 5 to 40 ps, with the inputs driven by BUFx4 (`make
+  port-arcs-drivers` adds BUFx2 and BUFx12f). Outside those contexts the
+  views' tables are not compared.
 - Gate-level simulation, in sign-off and in the own scan and reset checks,
   runs without cell delays.
 - Not run: scan test patterns (ATPG).
