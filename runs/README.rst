@@ -438,6 +438,17 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 22,698 and 31,805
      - engine 213,389 cells, 388.4 mW; port arcs: none optimistic, at most 2.6 ps pessimistic; with BUFx2 or BUFx12f driving the inputs, the engine's views up to 5.3 ps (hold) and 8.2 ps (setup) optimistic (probe, listed miss)
+   * - r36
+     - 8e863fd
+     - both
+     - the recorded figures' checks again with --record (--only) on r35's build: SIGNOFF PARTIAL, runs/signoff.csv written equal to the committed file
+     - bank +0.054, top +0.088
+     - 0
+     - bank +0.006, top +0.003
+     - not run
+     - not run
+     - 22,698 and 31,805
+     - the record of release 1.2 stands on a build of its own commit
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -454,4 +465,5 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r29_stopped_releases.rst``, ``r30_eco_derate.rst``,
 ``r31_release.rst``, ``r32_views_and_flat_wires.rst``,
 ``r33_record.rst``, ``r34_release.rst`` (tables in ``r34_port_arcs``),
-``r35_release.rst`` (probe tables in ``r35_port_arcs_drivers``).
+``r35_release.rst`` (probe tables in ``r35_port_arcs_drivers``),
+``r36_record.rst``.

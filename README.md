@@ -40,6 +40,10 @@ written by r33 on commit a3d357b ([runs/r33_record.rst](runs/r33_record.rst)),
 whose design 8e863fd holds unchanged; r35's build equals r33's in every file
 that sign-off reads (GDS and SPEF aside from the dates in their headers),
 and every sign-off figure of r35 equals the record to the digits it keeps.
+Run r36 then wrote the record again with `--record` from r35's build of
+8e863fd, and the file came out byte for byte the same
+([runs/r36_record.rst](runs/r36_record.rst)), so the record stands on a
+build of the release commit itself.
 The run before it, r34 on commit 6da68fd
 ([runs/r34_release.rst](runs/r34_release.rst)), also passed sign-off at
 both levels, but its `make signoff` could not run `port-arcs`, since that
@@ -112,7 +116,7 @@ The figures in `runs/signoff.csv` that its release run was held to came
 from run r28, a build of the design before the top's last ECO change
 ([runs/r28_record.rst](runs/r28_record.rst)); the release run held its
 figures within the record's 2% (r31). The file now holds release 1.2's
-record (r33).
+record (r33, written again from release 1.2's build in r36).
 
 - `mqe_bank`: SIGNOFF PASS in r31, with `--release`.
 - `mqe_engine`: SIGNOFF PASS in r31, with `--release`.
