@@ -34,6 +34,10 @@ their views and ran the whole sign-off and every own check, and
 - `mqe_engine`: SIGNOFF PASS in r35, with `--release`.
 - Own checks in r35: all met, `port-arcs` among them.
 - `make handoff` ran on the same build, with `check-sdc` met at both levels.
+- Known limit: the engine's views are safe for input drivers of BUFx4's
+  strength only; with BUFx2 or BUFx12f they are up to 5.3 ps (hold) and
+  8.2 ps (setup) optimistic at some inputs (What stays open; the integration
+  notes give the chip's margins).
 
 The figures in `runs/signoff.csv` that the release run was held to were
 written by r33 on commit a3d357b ([runs/r33_record.rst](runs/r33_record.rst)),
@@ -43,10 +47,9 @@ and every sign-off figure of r35 equals the record to the digits it keeps.
 Run r36 then wrote the record again with `--record` from r35's build of
 8e863fd, and the file came out byte for byte the same
 ([runs/r36_record.rst](runs/r36_record.rst)), so the record stands on a
-build of the release commit itself.
-The run before it, r34 on commit 6da68fd
-([runs/r34_release.rst](runs/r34_release.rst)), also passed sign-off at
-both levels, but its `make signoff` could not run `port-arcs`, since that
+build of the release commit itself. The release run before r35, r34 on
+commit 6da68fd ([runs/r34_release.rst](runs/r34_release.rst)), also passed
+sign-off at both levels, but its `make signoff` could not run `port-arcs`, since that
 commit made the engine's views only in `make handoff`; 3c15dc5 mended the
 order.
 
