@@ -7,6 +7,14 @@ BACKEND_CORES ?= 8
 # keeps the port registers within sign-off's 30 ps of the mean arrival
 BACKEND_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 
+# The top's tree aims at 48 ps of slew at its registers. Left to the tree
+# builder, the aim came from the libraries and was eased where rows lacked
+# room: release 1.2's tree reached 45 ps with 416 buffers, while the same
+# netlist with its port buffers moved to the pins got an aim of 38 ps and
+# 770 buffers (run r37)
+BACKEND_CTS_ARGS.mqe_engine := $(BACKEND_CTS_ARGS) -max_slew 48
+backend_cts_args = $(or $(BACKEND_CTS_ARGS.$(1)),$(BACKEND_CTS_ARGS))
+
 # Stages after placement and the flow variables that name their scripts. As
 # in layout.mk, a stage whose inputs changed in content is removed, and the
 # flow goes on from there by file dates.
@@ -42,7 +50,7 @@ EXTRACT_EXE ?= openroad
 
 # Per level: $(1) is the level
 define BACKEND_LEVEL
-$(1)_BACKEND = $$($(1)_ORFS) NUM_CORES=$(BACKEND_CORES) CTS_ARGS='$(BACKEND_CTS_ARGS)' \
+$(1)_BACKEND = $$($(1)_ORFS) NUM_CORES=$(BACKEND_CORES) CTS_ARGS='$$(call backend_cts_args,$(1))' \
                  PLATFORM_TCL=$(CURDIR)/$(HOLD_REPAIR_HOOK)
 $(1)_SESSION = export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
                  export PLATFORM_TCL=$(CURDIR)/$(HOLD_REPAIR_HOOK) && \
@@ -60,7 +68,7 @@ $(1)_stage_report = mkdir -p $$($(1)_REPORT); \
 .PHONY: backend-stamps-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) grt-image-$(1) final-image-$(1)
 backend-stamps-$(1): place-$(1)
 	@mkdir -p $$($(1)_WORK)/stamps
-	@echo '$(BACKEND_CTS_ARGS)' > $$($(1)_WORK)/stamps/tree_options.new
+	@echo '$$(call backend_cts_args,$(1))' > $$($(1)_WORK)/stamps/tree_options.new
 	@cmp -s $$($(1)_WORK)/stamps/tree_options.new $$($(1)_WORK)/stamps/tree_options.txt || \
 	  mv $$($(1)_WORK)/stamps/tree_options.new $$($(1)_WORK)/stamps/tree_options.txt
 	@$$(foreach stage,$(BACKEND_STAGES),$$(call stage_stamp,$(1),$$(stage),$$(call backend_inputs,$(1),$$(stage)),$$($(1)_WORK)/stamps))
