@@ -38,9 +38,9 @@ help:
 	@echo "make check-sdc-LEVEL  the stand-alone constraints against the router's written ones"
 	@echo "make test-check-sdc   the constraints check must fail on a wrong and a missing port budget"
 	@echo "make bound-views-LEVEL  the level's timing views moved to the safe side of its routed netlist"
-	@echo "make port-arcs     every port arc of both levels' views against their netlists, SS FF TT"
+	@echo "make port-arcs     every port arc of both levels' views against their netlists, SS FF TT, four input drivers"
 	@echo "make test-port-arcs  the port-arc comparison must fail on a view with an early arc"
-	@echo "make port-arcs-drivers  probe: the views' input checks with other input drivers (SS, FF)"
+	@echo "make test-port-arcs-drivers  it must fail on release 1.2's engine views with other input drivers"
 	@echo "make handoff       every hand-off view of both levels (build/handoff)"
 	@echo "make images        pictures of both routed levels in runs/images"
 
@@ -170,7 +170,7 @@ ARC_LIMIT_PS       := 20
 ARC_GUARD_PS       := 0.5
 ARC_LOADS          := 0.5 4 16
 ARC_SLEWS          := 5 40
-ARC_JOBS           ?= 6
+ARC_JOBS           ?= 8
 VIEW_NAME.SS := slow
 VIEW_NAME.FF := fast
 VIEW_NAME.TT := typical
@@ -178,6 +178,22 @@ VIEW_NAME.TT := typical
 ARC_EARLY_DERATE := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\) -cell_delay$$/\1/p' constraints/mqe_engine_func.sdc)
 ARC_LATE_DERATE  := $(shell sed -n 's/^set_timing_derate -late \([0-9.]*\) -cell_delay$$/\1/p' constraints/mqe_engine_func.sdc)
 
+# Input drivers of the bound and the comparison: the constraints' own
+# (ARC_DRIVER), at every output load, and the restricted list's buffers from
+# the weakest to the strongest (ARC_OTHER_DRIVERS) at an output load of
+# ARC_DRIVER_LOAD, each in sessions of its own with a copy of the functional
+# constraints that names it as the driving cell of every data input
+ARC_DRIVER        := $(shell sed -n 's/^set_driving_cell -lib_cell \([A-Za-z0-9_]*\) .*/\1/p' constraints/mqe_engine_func.sdc)
+ARC_OTHER_DRIVERS := BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+ARC_DRIVER_LOAD   := 4
+driver_sdc = $(OWN_DIR)/port-arcs/$(1)-$(2)-$(3).sdc
+
+# A copy of level $(1)'s functional constraints at $(2) that names $(3) as
+# the driving cell of every data input
+define driver_constraints
+sed 's/^set_driving_cell -lib_cell [A-Za-z0-9_]* /set_driving_cell -lib_cell $(3) /' constraints/$(1)_func.sdc > $(2) && \
+grep -q '^set_driving_cell -lib_cell $(3) ' $(2) || { echo "no driving cell to replace in constraints/$(1)_func.sdc"; exit 1; }
+endef
 # A session of level $(1) at corner $(2) in the folder $(3), with the
 # settings $(4) that name the source, at the output loads $(5) (default
 # ARC_LOADS)
@@ -239,17 +255,28 @@ $(BUILD)/$(1)/backend/bound_views/inputs.sha: FORCE
 	  $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final_rcx.spef $$($(1)_RESULTS)/6_final.sdc \
 	  $(if $(filter mqe_engine,$(1)),$$(mqe_bank_RESULTS)/6_final.v $$(mqe_bank_RESULTS)/6_final_rcx.spef) \
 	  constraints/$(1)_func.sdc scripts/port_arcs.tcl scripts/final_load.tcl scripts/boundary_spef scripts/view_arcs \
-	  -- loads='$(ARC_LOADS)' slews='$(ARC_SLEWS)' guard=$(ARC_GUARD_PS) derates=$(ARC_EARLY_DERATE),$(ARC_LATE_DERATE)
+	  -- loads='$(ARC_LOADS)' slews='$(ARC_SLEWS)' guard=$(ARC_GUARD_PS) derates=$(ARC_EARLY_DERATE),$(ARC_LATE_DERATE) \
+	  drivers='$(ARC_DRIVER) $(ARC_OTHER_DRIVERS)' driver_load=$(ARC_DRIVER_LOAD)
 
 $(BUILD)/$(1)/backend/bound_views/done: $(BUILD)/$(1)/backend/bound_views/inputs.sha $(DONT_USE_FILE)
-	@$$(MAKE) --no-print-directory -j $(ARC_JOBS) $$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$$(corner)-netlist bound-session-$(1)-$$(corner)-raw)
+	@$$(MAKE) --no-print-directory -j $(ARC_JOBS) $$(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$$(corner)-netlist bound-session-$(1)-$$(corner)-raw \
+	  $$(foreach driver,$(ARC_OTHER_DRIVERS),bound-session-$(1)-$$(corner)-$$(driver)))
 	@mkdir -p $$($(1)_FINAL)
 	@for corner in $(ARC_CORNERS); do \
 	  folder=$(BUILD)/$(1)/backend/bound_views; \
 	  $$(call arc_status,$$$$folder/$$$$corner-netlist); $$(call arc_status,$$$$folder/$$$$corner-raw); \
+	  cp $$$$folder/$$$$corner-netlist/arcs.tsv $$$$folder/$$$$corner-drivers-netlist.tsv; \
+	  cp $$$$folder/$$$$corner-raw/arcs.tsv $$$$folder/$$$$corner-drivers-raw.tsv; \
+	  for driver in $(ARC_OTHER_DRIVERS); do \
+	    for source in netlist raw; do \
+	      $$(call arc_status,$$$$folder/$$$$corner-$$$$driver-$$$$source); \
+	      awk -v driver=$$$$driver 'BEGIN { FS = OFS = "\t" } { $$$$4 = $$$$4 "/" driver; print }' \
+	        $$$$folder/$$$$corner-$$$$driver-$$$$source/arcs.tsv >> $$$$folder/$$$$corner-drivers-$$$$source.tsv; \
+	    done; \
+	  done; \
 	  case $$$$corner in SS) name=slow;; FF) name=fast;; TT) name=typical;; esac; \
-	  scripts/view_arcs bound $(BUILD)/$(1)/backend/raw_views/$(1)_$$$$name.lib $$$$folder/$$$$corner-raw/arcs.tsv \
-	    $$$$folder/$$$$corner-netlist/arcs.tsv --out $$$$folder/$(1)_$$$$name.lib \
+	  scripts/view_arcs bound $(BUILD)/$(1)/backend/raw_views/$(1)_$$$$name.lib $$$$folder/$$$$corner-drivers-raw.tsv \
+	    $$$$folder/$$$$corner-drivers-netlist.tsv --out $$$$folder/$(1)_$$$$name.lib \
 	    --early-derate $(ARC_EARLY_DERATE) --late-derate $(ARC_LATE_DERATE) --guard $(ARC_GUARD_PS) || exit 1; \
 	  cmp -s $$$$folder/$(1)_$$$$name.lib $$($(1)_FINAL)/$(1)_$$$$name.lib || \
 	    cp $$$$folder/$(1)_$$$$name.lib $$($(1)_FINAL)/$(1)_$$$$name.lib; \
@@ -268,6 +295,16 @@ $(foreach corner,$(ARC_CORNERS),$(foreach load,$(ARC_LOADS),bound-session-$(1)-$
 $(foreach corner,$(ARC_CORNERS),bound-session-$(1)-$(corner)-raw): bound-session-$(1)-%-raw:
 	@$$(call arc_session,$(1),$$*,$(BUILD)/$(1)/backend/bound_views/$$*-raw,$$(call view_source,$(1),$(CURDIR)/$(BUILD)/$(1)/backend/raw_views/$(1)_$$(VIEW_NAME.$$*).lib))
 
+# The netlist and the raw view with the data inputs driven by another cell,
+# bound-session-LEVEL-CORNER-DRIVER, at the output load ARC_DRIVER_LOAD
+$(foreach corner,$(ARC_CORNERS),$(foreach driver,$(ARC_OTHER_DRIVERS),bound-session-$(1)-$(corner)-$(driver))):
+	@mkdir -p $(BUILD)/$(1)/backend/bound_views
+	@$$(call driver_constraints,$(1),$(BUILD)/$(1)/backend/bound_views/$$(word 4,$$(subst -, ,$$@))-$$(word 5,$$(subst -, ,$$@)).sdc,$$(word 5,$$(subst -, ,$$@)))
+	@$$(call arc_session,$(1),$$(word 4,$$(subst -, ,$$@)),$(BUILD)/$(1)/backend/bound_views/$$(word 4,$$(subst -, ,$$@))-$$(word 5,$$(subst -, ,$$@))-netlist,$$(call router_source,$(1)) \
+	  SDC=$(BUILD)/$(1)/backend/bound_views/$$(word 4,$$(subst -, ,$$@))-$$(word 5,$$(subst -, ,$$@)).sdc OUTPUT_LOAD=$(ARC_DRIVER_LOAD),$(ARC_DRIVER_LOAD))
+	@$$(call arc_session,$(1),$$(word 4,$$(subst -, ,$$@)),$(BUILD)/$(1)/backend/bound_views/$$(word 4,$$(subst -, ,$$@))-$$(word 5,$$(subst -, ,$$@))-raw,$$(call view_source,$(1),$(CURDIR)/$(BUILD)/$(1)/backend/raw_views/$(1)_$$(VIEW_NAME.$$(word 4,$$(subst -, ,$$@))).lib) \
+	  SDC=$(BUILD)/$(1)/backend/bound_views/$$(word 4,$$(subst -, ,$$@))-$$(word 5,$$(subst -, ,$$@)).sdc,$(ARC_DRIVER_LOAD))
+
 # The comparison of every port arc of the level's final views with its final
 # netlist and sign-off's parasitics where sign-off has run
 $(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-netlist): port-arcs-$(1)-%-netlist: \
@@ -282,27 +319,49 @@ $(foreach corner,$(ARC_CORNERS),port-arcs-$(1)-$(corner)-view): port-arcs-$(1)-%
 endef
 $(foreach level,$(ARC_LEVELS),$(eval $(call BOUND_VIEWS_LEVEL,$(level))))
 
+define DRIVER_SESSIONS
+port-arcs-$(1)-$(2)-$(3): $(DONT_USE_FILE)
+	@mkdir -p $$(OWN_DIR)/port-arcs
+	@$$(call driver_constraints,$(1),$$(call driver_sdc,$(1),$(2),$(3)),$(3))
+	@$$(call arc_session,$(1),$(2),$$(OWN_DIR)/port-arcs/$(1)-$(2)-$(3)-netlist,$$(call final_source,$(1),$(2)) \
+	  SDC=$$(call driver_sdc,$(1),$(2),$(3)) OUTPUT_LOAD=$(ARC_DRIVER_LOAD),$(ARC_DRIVER_LOAD))
+	@$$(call arc_session,$(1),$(2),$$(OWN_DIR)/port-arcs/$(1)-$(2)-$(3)-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$(2)).lib) \
+	  SDC=$$(call driver_sdc,$(1),$(2),$(3)),$(ARC_DRIVER_LOAD))
+endef
+$(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_CORNERS),$(foreach driver,$(ARC_OTHER_DRIVERS),\
+  $(eval $(call DRIVER_SESSIONS,$(level),$(corner),$(driver))))))
+
 # Every port arc of both levels' final views against their netlists: no
 # figure on the optimistic side at SS and FF, and none more than
-# ARC_LIMIT_PS pessimistic; TT is shown for information. The worst of each
-# port and figure goes to $(OWN_DIR)/port-arcs/LEVEL_CORNER.tsv.
-.PHONY: port-arcs
+# ARC_LIMIT_PS pessimistic, with each input driver; TT is shown for
+# information. The worst of each port and figure goes to
+# $(OWN_DIR)/port-arcs/LEVEL_CORNER.tsv for the constraints' driver and to
+# LEVEL_CORNER_DRIVER.tsv for each other. port-arcs-compare times the views
+# and netlists that stand in the build, and makes nothing else.
+.PHONY: port-arcs port-arcs-compare
 port-arcs: views-mqe_bank views-mqe_engine
-	@$(MAKE) --no-print-directory -j $(ARC_JOBS) $(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_CORNERS),port-arcs-$(level)-$(corner)-netlist port-arcs-$(level)-$(corner)-view))
-	@status=0; for level in $(ARC_LEVELS); do for corner in $(ARC_CORNERS); do \
-	  folder=$(OWN_DIR)/port-arcs; \
+	@$(MAKE) --no-print-directory port-arcs-compare
+
+port-arcs-compare:
+	@[ -n "$(ARC_DRIVER)" ] || { echo "port_arcs: no driving cell in constraints/mqe_engine_func.sdc"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(ARC_JOBS) $(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_CORNERS),port-arcs-$(level)-$(corner)-netlist port-arcs-$(level)-$(corner)-view \
+	  $(foreach driver,$(ARC_OTHER_DRIVERS),port-arcs-$(level)-$(corner)-$(driver))))
+	@status=0; folder=$(OWN_DIR)/port-arcs; \
+	for level in $(ARC_LEVELS); do for corner in $(ARC_CORNERS); do for driver in $(ARC_DRIVER) $(ARC_OTHER_DRIVERS); do \
+	  if [ $$driver = $(ARC_DRIVER) ]; then run=$$folder/$$level-$$corner; name=$${level}_$$corner; \
+	  else run=$$folder/$$level-$$corner-$$driver; name=$${level}_$${corner}_$$driver; fi; \
 	  for source in netlist view; do \
-	    code=$$(cat $$folder/$$level-$$corner-$$source/status 2>/dev/null || echo none); \
-	    if [ "$$code" != 0 ]; then echo "port_arcs $$level $$corner $$source: could not run (status $$code)"; \
-	      grep -v '^Warning' $$folder/$$level-$$corner-$$source/session.log | tail -n 5; status=1; continue 2; fi; \
+	    code=$$(cat $$run-$$source/status 2>/dev/null || echo none); \
+	    if [ "$$code" != 0 ]; then echo "port_arcs $$level $$corner $$driver $$source: could not run (status $$code)"; \
+	      grep -v '^Warning' $$run-$$source/session.log | tail -n 5; status=1; continue 2; fi; \
 	  done; \
 	  if echo " $(ARC_JUDGED_CORNERS) " | grep -q " $$corner "; then limit="--limit $(ARC_LIMIT_PS)"; else limit=""; fi; \
-	  scripts/view_arcs compare $$folder/$$level-$$corner-view/arcs.tsv $$folder/$$level-$$corner-netlist/arcs.tsv \
-	    --level $$level --corner $$corner $$limit --table $$folder/$${level}_$$corner.tsv > $$folder/$${level}_$$corner.txt; \
-	  code=$$?; cat $$folder/$${level}_$$corner.txt; \
+	  scripts/view_arcs compare $$run-view/arcs.tsv $$run-netlist/arcs.tsv \
+	    --level $$level --corner "$$corner $$driver" $$limit --table $$folder/$$name.tsv > $$folder/$$name.txt; \
+	  code=$$?; cat $$folder/$$name.txt; \
 	  if [ -z "$$limit" ]; then echo "  ($$corner for information, not judged)"; \
 	  elif [ $$code != 0 ]; then status=1; fi; \
-	done; done; \
+	done; done; done; \
 	echo "port-arcs: $$([ $$status = 0 ] && echo met || echo MISS)"; exit $$status
 
 # The comparison must fail on the bank's fast view with the clock-to-output
@@ -323,6 +382,36 @@ test-port-arcs: $(DONT_USE_FILE)
 	  { echo "the port-arc comparison did not name rpt_data[16]'s late arc"; exit 1; }
 	@echo "the port-arc comparison failed on the early arc, as it must"
 
+# The comparison must fail on release 1.2's engine views, whose input pins
+# carried their wires' whole capacitance: the release commit is built again
+# in a folder of its own, and this commit's comparison times that build. It
+# must find optimistic input checks with another driver than the
+# constraints' own, and none with that one.
+RELEASE_1_2      := 8e863fd
+TEST_RELEASE_DIR := $(BUILD)/tests/release-1.2
+.PHONY: test-port-arcs-drivers
+test-port-arcs-drivers:
+	@mkdir -p $(TEST_RELEASE_DIR)/build
+	@[ -d $(TEST_RELEASE_DIR)/mqe ] || { git clone -q $(CURDIR) $(TEST_RELEASE_DIR)/mqe && \
+	  git -C $(TEST_RELEASE_DIR)/mqe checkout -q $(RELEASE_1_2); }
+	@[ "$$(git -C $(TEST_RELEASE_DIR)/mqe rev-parse --short=7 HEAD)" = $(RELEASE_1_2) ] || \
+	  { echo "$(TEST_RELEASE_DIR)/mqe is not at $(RELEASE_1_2)"; exit 1; }
+	@ln -sfn $(abspath $(TEST_RELEASE_DIR))/build $(TEST_RELEASE_DIR)/mqe/build
+	@{ $(MAKE) -C $(TEST_RELEASE_DIR)/mqe --no-print-directory synth && \
+	  $(MAKE) -C $(TEST_RELEASE_DIR)/mqe --no-print-directory backend views-mqe_engine; } \
+	  > $(TEST_RELEASE_DIR)/build.log 2>&1 || { tail -n 20 $(TEST_RELEASE_DIR)/build.log; exit 1; }
+	@release=$(abspath $(TEST_RELEASE_DIR))/build; \
+	if $(MAKE) --no-print-directory port-arcs-compare BUILD=$$release OWN_DIR=$(TEST_RELEASE_DIR)/own-checks \
+	    mqe_bank_WORK=$$release/mqe_bank mqe_engine_WORK=$$release/mqe_engine > $(TEST_RELEASE_DIR)/port-arcs.txt 2>&1; then \
+	  cat $(TEST_RELEASE_DIR)/port-arcs.txt; echo "the port-arc comparison passed release 1.2's engine views"; exit 1; fi
+	@grep -E '^view_arcs |^port-arcs:|could not run' $(TEST_RELEASE_DIR)/port-arcs.txt
+	@! grep -q 'could not run' $(TEST_RELEASE_DIR)/port-arcs.txt || { echo "a session of the comparison could not run"; exit 1; }
+	@grep -qE '^view_arcs mqe_engine (SS|FF) $(ARC_DRIVER): 0 optimistic, 0 missing' $(TEST_RELEASE_DIR)/port-arcs.txt || \
+	  { echo "the comparison did not pass release 1.2's engine views with the constraints' driver"; exit 1; }
+	@grep -qE '^view_arcs mqe_engine (SS|FF) BUFx2_ASAP7_75t_R: [1-9][0-9]* optimistic' $(TEST_RELEASE_DIR)/port-arcs.txt || \
+	  { echo "the comparison did not find release 1.2's engine views optimistic with BUFx2"; exit 1; }
+	@echo "the port-arc comparison failed on release 1.2's engine views with other drivers, as it must"
+
 # Own sign-off checks of the final levels: what the sign-off command leaves out.
 # Netlists and parasitics come from the sign-off's export of each level where
 # it has run, else from the router's final files.
@@ -337,49 +426,6 @@ CLOCK_CORNERS := SS FF
 
 final_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v) $($(1)_RESULTS)/6_final.v)
 final_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) $($(1)_RESULTS)/6_final_rcx.spef)
-
-# A probe of the views' input checks under other input drivers than the
-# constraints' own: each level's final views against its netlist at SS and
-# FF, with every data input driven by a cell of ARC_PROBE_DRIVERS in place of
-# the functional constraints' driving cell, at an output load of 4 fF and
-# clock slews of ARC_SLEWS. Outside the own checks: the views are bounded at
-# the constraints' driver, and this probe shows how far that holds. The
-# worst of each port and figure goes to $(OWN_DIR)/port-arcs-drivers.
-ARC_PROBE_DRIVERS := BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-ARC_PROBE_LOAD    := 4
-probe_sdc = $(OWN_DIR)/port-arcs-drivers/$(1)_func_$(2).sdc
-define PROBE_DRIVER_SESSIONS
-port-arcs-drivers-$(1)-$(2)-$(3): $(DONT_USE_FILE)
-	@mkdir -p $(OWN_DIR)/port-arcs-drivers
-	@sed 's/^set_driving_cell -lib_cell [A-Za-z0-9_]* /set_driving_cell -lib_cell $(3) /' constraints/$(1)_func.sdc > $(call probe_sdc,$(1),$(3))
-	@grep -q '^set_driving_cell -lib_cell $(3) ' $(call probe_sdc,$(1),$(3)) || \
-	  { echo "no driving cell to replace in constraints/$(1)_func.sdc"; exit 1; }
-	@$$(call arc_session,$(1),$(2),$(OWN_DIR)/port-arcs-drivers/$(1)-$(2)-$(3)-netlist,$$(call final_source,$(1),$(2)) \
-	  SDC=$(call probe_sdc,$(1),$(3)) OUTPUT_LOAD=$(ARC_PROBE_LOAD),$(ARC_PROBE_LOAD))
-	@$$(call arc_session,$(1),$(2),$(OWN_DIR)/port-arcs-drivers/$(1)-$(2)-$(3)-view,$$(call view_source,$(1),$$($(1)_FINAL)/$(1)_$$(VIEW_NAME.$(2)).lib) \
-	  SDC=$(call probe_sdc,$(1),$(3)),$(ARC_PROBE_LOAD))
-endef
-$(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_JUDGED_CORNERS),$(foreach driver,$(ARC_PROBE_DRIVERS),\
-  $(eval $(call PROBE_DRIVER_SESSIONS,$(level),$(corner),$(driver))))))
-
-.PHONY: port-arcs-drivers
-port-arcs-drivers: views-mqe_bank views-mqe_engine
-	@$(MAKE) --no-print-directory -j $(ARC_JOBS) $(foreach level,$(ARC_LEVELS),$(foreach corner,$(ARC_JUDGED_CORNERS),\
-	  $(foreach driver,$(ARC_PROBE_DRIVERS),port-arcs-drivers-$(level)-$(corner)-$(driver))))
-	@status=0; folder=$(OWN_DIR)/port-arcs-drivers; \
-	for level in $(ARC_LEVELS); do for corner in $(ARC_JUDGED_CORNERS); do for driver in $(ARC_PROBE_DRIVERS); do \
-	  run=$$folder/$$level-$$corner-$$driver; \
-	  for source in netlist view; do \
-	    code=$$(cat $$run-$$source/status 2>/dev/null || echo none); \
-	    if [ "$$code" != 0 ]; then echo "port_arcs $$level $$corner $$driver $$source: could not run (status $$code)"; \
-	      grep -v '^Warning' $$run-$$source/session.log | tail -n 5; status=1; continue 2; fi; \
-	  done; \
-	  echo "inputs driven by $$driver:"; \
-	  scripts/view_arcs compare $$run-view/arcs.tsv $$run-netlist/arcs.tsv --level $$level --corner $$corner \
-	    --limit $(ARC_LIMIT_PS) --table $$folder/$${level}_$${corner}_$$driver.tsv > $$folder/$${level}_$${corner}_$$driver.txt || status=1; \
-	  cat $$folder/$${level}_$${corner}_$$driver.txt; \
-	done; done; done; \
-	echo "port-arcs-drivers: $$([ $$status = 0 ] && echo met || echo MISS)"; exit $$status
 
 # A timer session of level $(1) in mode $(2) and corner $(3), with the script
 # $(4), in the folder $(5), and settings $(6) in place of the defaults; the
@@ -516,7 +562,7 @@ test-slvt-share: $(DONT_USE_FILE)
 test-audit-final: test-audit
 
 test-own-checks:
-	@status=0; for test in test-flat-timing test-crossing-wires test-port-clocks test-port-arcs test-slvt-share test-audit-final test-check-floorplan-final; do \
+	@status=0; for test in test-flat-timing test-crossing-wires test-port-clocks test-port-arcs test-port-arcs-drivers test-slvt-share test-audit-final test-check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$test || { echo "$$test: the check did not fail as it must"; status=1; }; \
 	done; exit $$status
 

@@ -983,8 +983,12 @@ blocked there, and the spine's logic and M1 to M4 routes pass beside it.
    * - East
      - ``ack_`` and ``rpt_`` (229 pins)
    * - South
-     - Ring, scan, clocks and resets (213 pins). Clocks and resets enter
-       through the channel between ``u_bank5`` and ``u_bank6``.
+     - Ring, scan, clocks and resets (213 pins), in the three channels
+       between the south banks on M5 and M7, so that each pin's buffer
+       stands next to it: ring ports in the west channel; clocks, resets,
+       scan controls, the top's chains and the western banks' chains in the
+       middle one (between ``u_bank5`` and ``u_bank6``); the eastern banks'
+       chains in the east one.
 
 In the bank, all ports sit on the south edge of the master, 442 pins on the
 edge. The ten macros stand in one orientation with their pins facing west, in
@@ -1488,21 +1492,55 @@ arc later, a late arc earlier, a setup or hold check looser than the
 netlist's) at SS and FF, and none more than 20 ps pessimistic. TT is shown
 for information.
 
-Every session drives the data inputs with the functional constraints'
-driving cell, ``BUFx4_ASAP7_75t_R``, so the views are bounded for that
-driver. The router writes an input's checks from an ideal source at the port,
-with the wire from the port to the first cell in the tables and its whole
+Pins and input drivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router writes an input's checks from an ideal source at the port, with
+the wire from the port to the first cell in the tables and that wire's whole
 capacitance on the pin, so a driver ahead of a view counts the wire as a
 lumped load on top of the wire's delay in the tables. The raw views' input
-checks follow the pin capacitance by about 0.5 ps a femtofarad at SS and
-0.3 at FF (``scripts/port_wire_offsets``, run r35), and the engine's input
-pins carry up to 32.1 fF where the bank's carry at most 5.8 fF, since the
-engine's input buffers stand away from its pins. ``make port-arcs-drivers``
-drives the inputs with ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R``
-instead: the bank's views stay on the safe side, and the engine's are up to
-5.33 ps optimistic for hold and 8.15 ps for setup at SS (run r35). The
-integration notes give the chip's margins. It is a probe outside the own
-checks, and a listed miss.
+checks followed the pin capacitance by about 0.5 ps a femtofarad at SS and
+0.3 at FF (``scripts/port_wire_offsets``, run r35). In release 1.2 the
+engine's input pins carried up to 32.1 fF, since global placement pulled the
+flow's port buffers towards their logic, and its views were up to 5.3 ps
+optimistic for hold with BUFx2 drivers and 8.2 ps for setup with BUFx12f.
+
+From release 1.3 every signal pin of the engine has a buffer next to it
+(``flow/scripts/pin_buffers.tcl``, found by query over the ports): each
+input pin drives one ``BUFx8_ASAP7_75t_R`` and nothing else, and each output
+pin is driven by one alone. The buffer and the net between it and the pin
+are dont_touch, so no later repair resizes, pads or rebuffers them; they
+stand fixed at their pins through global placement, which then pulls the
+port logic towards them, and detailed placement legalizes them there. Each
+clock port drives the first buffer of its tree alone, which the tree stage
+moves next to the pin (``tree_repair.tcl``). The south row of banks sits on
+the core's south edge, so the south pins stand in the three channels
+between the south banks, on M5 and M7 (``top_pins.tcl``): the ring ports in
+the west channel, clocks, resets, scan controls, the top's chains and the
+chains of the western banks in the middle one, and the chains of the eastern
+banks in the east one. An input pin then carries a few microns of wire and
+one cell input, whatever the logic behind it.
+
+The bank's pins carried at most 5.8 fF in release 1.2, whose views stayed on
+the safe side with BUFx2 and BUFx12f drivers, and were 0.08 ps optimistic for
+setup at FF with BUFx24 (``make test-port-arcs-drivers``, run r37). The bank
+keeps its pins as they are; its views, like the engine's, are bounded over
+the range of drivers below.
+
+``make bound-views-LEVEL`` times each level with the functional constraints'
+driving cell, ``BUFx4_ASAP7_75t_R``, at every output load and clock slew,
+and again with ``BUFx2_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_R`` and
+``BUFx24_ASAP7_75t_R`` (the weakest and the strongest buffers of the
+restricted list) at 4 fF and both clock slews, in sessions of their own;
+each view's arcs and checks move by the worst difference over all these
+contexts. ``make port-arcs``, an own check in ``make signoff``, compares the
+final views with the netlists and sign-off's parasitics the same way, each
+driver in sessions of its own: no figure may be optimistic at SS or FF with
+any of the four drivers, and none more than 20 ps pessimistic; TT is shown
+for information. A session that cannot run, or a line it cannot read, fails
+the check. ``make test-port-arcs-drivers`` builds release 1.2 (commit
+8e863fd) again in a folder of its own and must see the check fail on its
+engine views with the other drivers and pass them with BUFx4.
 
 The repair margins count from extraction that equals sign-off's: the ECO
 and the final parasitics of both levels are extracted in OpenROAD from the
@@ -1527,16 +1565,24 @@ alone cannot see, not a difference of extraction.
      - Flat timing reads hold inside a block 4 to 6 ps worse than the block
        alone (the bank's clock pin driven by the top's tree)
    * - Top, tree stage
-     - 5 ps
-     - Placement estimates; the ECO mends what misses once routed
+     - none
+     - Setup alone from release 1.3. On placement estimates the repair gave
+       each missing path at least two buffers, sized for the slow corner:
+       the 198 ends from ``in_`` that it padded in release 1.2 kept a mean
+       of 49.6 ps of hold at sign-off, and with other trees it padded 650 to
+       1,190 ends (run r37)
    * - Top, global route
-     - -0.5 ps
-     - Only ends that miss; estimates there read the top's tree 40 to
-       100 ps slower than extraction (run r13)
+     - none (-1000 ps)
+     - Setup alone; estimates there read the top's tree 40 to 100 ps slower
+       than extraction (run r13), and even a margin of -0.5 ps padded 100 to
+       1,100 ends by the tree's shape (run r37). The resets' removal in
+       scan shift is repaired here alone (``reset_release.tcl``)
    * - Top, ECO
      - 3 ps
-     - The top's tree timed flat with the banks' own clock networks reads a
-       little differently from the top on the banks' views (run r25)
+     - Every hold repair of the top, on the routed wires with sign-off's
+       extraction. The top's tree timed flat with the banks' own clock
+       networks reads a little differently from the top on the banks' views
+       (run r25)
 
 Scan chains
 -----------

@@ -194,13 +194,21 @@ than one load stops (status 2, seen on the bank at FF with loads 0.5 and
 only by timing a port by hand: a comparison of two of the project's own
 measures cannot show which is right, so a hand session of ``scan_out[16]``
 stands as the reference (915.8 ps at SS, 4 fF, 5 ps; run r34).
-``make port-arcs-drivers`` runs the same comparison with the data inputs
-driven by ``BUFx2_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` in place of the
-constraints' ``BUFx4_ASAP7_75t_R``, at SS and FF. It is a probe, outside the
-own checks, and it fails: the engine's input checks are up to 5.33 ps
-optimistic for hold with BUFx2 and 8.15 ps for setup with BUFx12f at SS
-(run r35). That stays a listed miss; the integration notes give its cause
-and the chip's margins.
+From release 1.3 ``make port-arcs`` also drives the data inputs with
+``BUFx2_ASAP7_75t_R``, ``BUFx12f_ASAP7_75t_R`` and ``BUFx24_ASAP7_75t_R`` in
+place of the constraints' ``BUFx4_ASAP7_75t_R``, each in sessions of its own
+at 4 fF on the outputs and both clock slews, at SS, FF and TT, and fails
+where a view is optimistic with any of them at SS or FF. Release 1.2's probe
+``make port-arcs-drivers``, which found its engine views up to 5.33 ps
+optimistic for hold with BUFx2 and 8.15 ps for setup with BUFx12f (run r35),
+is now part of the check. ``make test-port-arcs-drivers`` builds release 1.2
+(commit 8e863fd) again from a clone in a folder of its own and times it with
+this check: it must fail on the engine's views with the other drivers and
+pass them with BUFx4. In run r37 it did: with BUFx4 nothing was optimistic
+at either level, and with BUFx2, BUFx12f and BUFx24 the engine's views had
+217 to 479 optimistic port figures at each corner (for example 291 at FF
+with BUFx2), and the bank's 2 at FF and TT with BUFx24 (0.08 ps on the
+setup of ``ent_data[127]``).
 
 Not covered by the benches: the hash seed's effect on which set a pair lands in
 (the seed is checked by read-back and by quotes still being found before the

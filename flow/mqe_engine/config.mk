@@ -43,8 +43,17 @@ export PLACE_DENSITY                 = 0.60
 export GPL_KEEP_OVERFLOW             = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_stitch.tcl
 export IO_PLACER_H                   = M4
-export IO_PLACER_V                   = M7
+# South pins stand in the channels between the south banks, on M5 and M7
+export IO_PLACER_V                   = M5 M7
 export PRE_IO_PLACEMENT_TCL          = $(dir $(DESIGN_CONFIG))../scripts/top_pins.tcl
+# Every signal pin gets a buffer next to it, fixed there through global
+# placement in place of the stock port buffers, which global placement pulls
+# towards their logic: in release 1.2 the input pins carried up to 32 fF of
+# wire
+export DONT_BUFFER_PORTS             = 1
+export PRE_GLOBAL_PLACE_TCL          = $(dir $(DESIGN_CONFIG))../scripts/pin_buffers.tcl
+export POST_GLOBAL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))../scripts/pin_buffers_placed.tcl
+export PIN_BUFFER_CELL               = BUFx8_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))../scripts/place_repair.tcl
 export SKIP_REPORT_METRICS           = 1
 
@@ -56,9 +65,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))../scripts/tree_repair.tcl
 export SCAN_RESTITCH_TCL      = $(dir $(DESIGN_CONFIG))../scripts/scan_restitch.tcl
 export TREE_SDC_FILE          = $(SDC_FILE)
-# Hold is repaired here up to 5 ps on placement estimates, and the ECO mends
-# what misses its own margin once routed
-export TREE_HOLD_MARGIN       = 5
+# Hold is left to the ECO, which mends it on the routed wires with
+# sign-off's extraction: the estimates of this stage and of global route
+# padded hundreds of ends that the routed top did not need (tree_repair.tcl)
+export TREE_HOLD_MARGIN       = none
 
 # The tree stage estimates the built tree's wires at the values of M4 and M5,
 # on which they are routed, in place of the platform's clock wire (51 ohm/um)
@@ -78,10 +88,11 @@ export TREE_CLOCK_LEADS       = u_ingress.u_*_gate.u_icg 15 u_report_merge.u_out
 # At global route the hold repair pads every end that meets its margin
 # narrowly, at any margin of 0 or more: 1,700 buffers after all ends had met
 # 5 ps in r12, on estimates that read the top's tree 40 to 100 ps slower than
-# extraction does (r13). A margin just under 0 leaves the padding out, and the ECO
-# then mends hold on extracted wires. Without this stage's repair (r14) setup
-# missed by 4 ps.
-export HOLD_SLACK_MARGIN      = -0.5
+# extraction does (r13). Even a margin just under 0, which pads only the
+# ends that miss, padded 100 to 1,100 ends by the tree's shape in r37. No
+# end misses hold by a nanosecond, so this margin leaves hold to the ECO;
+# the stage's setup repair stays (without it, r14, setup missed by 4 ps).
+export HOLD_SLACK_MARGIN      = -1000
 
 # The ECO keeps 3 ps in hand on extracted wires. Timed flat with the banks'
 # own clock networks, the top's tree reads a little differently, and with 3 ps

@@ -291,6 +291,13 @@ foreach {clock bits} $restitch_chains {
     }
     set sink [restitch_tail $block "scan_out\[$bit\]"]
     set old [$sink getNet]
+    # The buffer at the pin is dont_touch against repairs, not against the
+    # chain's new last flop
+    set held "NULL"
+    if {[string match *dbITerm $sink] && [[$sink getInst] isDoNotTouch]} {
+      set held [$sink getInst]
+      $held setDoNotTouch 0
+    }
     $sink disconnect
 
     # A net that keeps the port's name once the port has left it is written
@@ -299,6 +306,9 @@ foreach {clock bits} $restitch_chains {
       $old rename "scan_chain_${bit}_old_end"
     }
     $sink connect $previous
+    if {$held ne "NULL"} {
+      $held setDoNotTouch 1
+    }
     if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
     }

@@ -13,6 +13,42 @@ if {[info exists ::env(TREE_CLOCK_WIRE_LAYERS)] && $::env(TREE_CLOCK_WIRE_LAYERS
   utl::info FLW 975 "Clock wires estimated on $::env(TREE_CLOCK_WIRE_LAYERS) from the tree on."
 }
 
+# Each clock port drives the first buffer of its tree alone, which moves
+# next to the pin, as pin_buffers.tcl places the other ports' buffers, and
+# keeps out of later repairs with the net between them
+proc clock_pin_location {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set inset [expr {[$block getDbUnitsPerMicron] / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - 2 * $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - 2 * $inset)}]
+  return [list $x $y]
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      utl::error FLW 996 "Clock port [$bterm getName] drives [llength $loads] cell pins, not one tree buffer."
+    }
+    set root [[lindex $loads 0] getInst]
+    lassign [clock_pin_location $bterm] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    $root setDoNotTouch 1
+    $net setDoNotTouch 1
+    utl::info FLW 997 [format "Clock port %s: %s (%s) moved next to its pin." \
+      [$bterm getName] [$root getName] [[$root getMaster] getName]]
+  }
+}
+
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again. The flow has dropped SDC_FILE by this step.
 set ::clock_tree_built 1
@@ -209,24 +245,34 @@ proc hang_on_tree {stem inst_name pin_name root_name measure_pin target {scene s
 
   set best ""
   set best_error 0
-  if {![llength $nets]} {
-    set nets [tree_path $leaf]
-  }
-  foreach net $nets {
-    if {[driver_of $net] eq "NULL"} {
-      continue
+  # The nets given (a net shared with the pattern's first gate) are tried
+  # first. Where none of them comes within 10 ps of the target, the pin's own
+  # way up the tree is tried as well: a west hop gate shared its partner's
+  # net 92 ps early once the tree took another shape (run r37).
+  set passes [expr {[llength $nets] ? [list $nets own] : [list own]}]
+  foreach pass $passes {
+    if {$pass eq "own"} {
+      if {$best ne "" && $best_error <= 10.0} {
+        break
+      }
+      set pass [tree_path $leaf]
     }
-    [input_of $far] disconnect
-    [input_of $far] connect $net
-    lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
-    $far setLocation $x $y
-    $far setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set arrival [clock_arrival $measure_pin $root_name $scene $basis]
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best [list $net $x $y $arrival]
-      set best_error $error
+    foreach net $pass {
+      if {[driver_of $net] eq "NULL"} {
+        continue
+      }
+      [input_of $far] disconnect
+      [input_of $far] connect $net
+      lassign [center_of [[[driver_of $net] getInst] getBBox]] x y
+      $far setLocation $x $y
+      $far setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set arrival [clock_arrival $measure_pin $root_name $scene $basis]
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $net $x $y $arrival]
+        set best_error $error
+      }
     }
   }
   lassign $best net x y arrival
@@ -317,16 +363,40 @@ foreach line $cases {
   eval $line
 }
 
-# Setup and hold against the tree, with the tree stage's own hold margin
-set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_MARGIN)
-repair_timing_helper
+# Setup against the tree. Hold is left to the ECO, which mends it on the
+# routed wires with sign-off's extraction: on this stage's placement
+# estimates the repair gave each missing path at least two buffers, sized
+# for the slow corner, and a port's whole net for one of its registers, so
+# that the 198 ends from in_ that it padded in release 1.2 kept a mean of
+# 49.6 ps of hold at sign-off, 35 ps of it over the margin on its own
+# estimates; and with other trees it padded 650 to 1,190 ends that the
+# routed top did not need (run r37). TREE_HOLD_MARGIN = none leaves hold
+# out here; a number repairs hold to that margin as before.
+if {$::env(TREE_HOLD_MARGIN) eq "none"} {
+  repair_timing_helper -setup
+} else {
+  set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_MARGIN)
+  repair_timing_helper
 
-# Where setup leaves no room for the hold margin, as on the feed-through
-# from core_rst_n to ent_ready, hold gets what room there is
-repair_timing -hold -hold_margin 0 -verbose
+  # Where setup leaves no room for the hold margin, as on the feed-through
+  # from core_rst_n to ent_ready, hold gets what room there is
+  repair_timing -hold -hold_margin 0 -verbose
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# The clock ports' first tree buffers stay next to their pins, as the pin
+# buffers do (place_repair.tcl)
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch] && [llength [$net getITerms]] == 1} {
+    set cell [[lindex [$net getITerms] 0] getInst]
+    if {[$cell isDoNotTouch]} {
+      $cell setPlacementStatus FIRM
+    }
+  }
+}
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
