@@ -153,11 +153,12 @@ against them (``signoff/mqe_engine.toml`` reads
 ``build/mqe_bank/final/mqe_bank_{slow,typical,fast}.lib``).
 
 ``make port-arcs`` holds the final views of both levels against their final
-netlists and sign-off's parasitics at every port bit, edge and context. The
-comparison of release 1.2 is in its release run, r35 (``runs/r35_release.rst``;
-every port's worst figures are in ``runs/r34_port_arcs``, which r35's tables
-equal byte for byte). Its worst figures are (ps; optimism is how far a view
-is on the unsafe side):
+netlists and parasitics at every port bit, edge and context, with each of the
+four input drivers. In the record build of release 1.3 (commit f453429, run
+r38; every port's worst figures are in ``runs/r38_port_arcs``) nothing was
+optimistic with any driver at any corner, and the worst figures are (ps;
+optimism is how far a view is on the unsafe side, negative where it is safe
+everywhere):
 
 .. list-table::
    :header-rows: 1
@@ -165,34 +166,39 @@ is on the unsafe side):
 
    * - Level
      - Corner
-     - Worst optimism
-     - Worst pessimism
+     - Worst optimism, any driver
+     - Worst pessimism, any driver
    * - ``mqe_engine``
      - SS
      - -0.49, none optimistic
-     - 2.56 (late arc of ``scan_out[25]``)
+     - 2.59 (late arc of ``scan_out[32]``)
    * - ``mqe_engine``
      - FF
      - -0.49, none optimistic
-     - 1.48 (late arc of ``ack_data[95]``)
+     - 1.74 (late arc of ``scan_out[31]``)
    * - ``mqe_engine``
      - TT
      - -0.49, none optimistic
-     - 1.70
+     - 2.37
    * - ``mqe_bank``
      - SS
      - -0.49, none optimistic
-     - 1.64 (late arc of ``rpt_data[116]``)
+     - 1.59 (late arc of ``rpt_data[116]``)
    * - ``mqe_bank``
      - FF
      - -0.49, none optimistic
-     - 1.23 (late arc of ``ring_out_data[32]``)
+     - 1.62 (setup of ``ent_data[33]``, BUFx2)
    * - ``mqe_bank``
      - TT
      - -0.49, none optimistic
-     - 1.24
+     - 1.52
 
-The router's own engine view, before it was bounded, was up to 17.1 ps
+Release 1.2's views, compared the same way with this release's check
+(run r37), were on the safe side with BUFx4 but up to 479 port figures a
+corner optimistic in the engine with the other drivers, and the bank's by
+0.08 ps on one setup check with BUFx24.
+
+Release 1.2's router view of the engine, before it was bounded, was up to 17.1 ps
 optimistic at SS (hold at the ``in_data`` inputs) and 9.2 ps on the early
 arcs of ``scan_out``, whose chains run through the banks (run r34). The
 figures of up to 72 ps on the scan ports that runs r32 and r33 gave came from
@@ -203,73 +209,45 @@ Where the chip's loads or its clock slew lie outside those contexts, the
 arcs come from the tables beyond the measured points; the comparison does not
 cover them.
 
-Input drivers
-~~~~~~~~~~~~~
+Input drivers and output loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views are bounded, and ``make port-arcs`` compares them, with every data
-input driven by ``BUFx4_ASAP7_75t_R``, the functional constraints' driving
-cell. The router writes an input's checks from an ideal source at the port,
-so the wire from the port to the first cell inside is in the check tables,
-and it gives the pin that wire's whole capacitance. A driver ahead of the
-view then drives that capacitance lumped, where in the netlist the wire's
-resistance shields the driver from the wire's far end. In the view the data
-therefore arrives later than in the netlist, the more so the longer the wire
-and the weaker the driver. That is where the router's view was up to
-17.1 ps optimistic: at ``in_data[217]``, whose pin carries 24.3 fF, the
-raw view's hold table at 5 ps of data slew (500.4 ps) equals the netlist's hold from an ideal source
-at the port (500.5 ps), while with the BUFx4 driver the netlist needs
-469.8 ps and the raw view 454.7 ps (hand sessions, falling data, SS, run
-r35's record). Over the engine's 308 data inputs outside the scan chains, the
-raw view's checks follow the pin capacitance with a correlation of 0.91 to
-0.97, about 0.5 ps a femtofarad at SS and 0.3 at FF
-(``scripts/port_wire_offsets``, run r35). The engine's inputs carry up to
-32.1 fF (``ring_in_data[26]``), 173 of them more than 10 fF; the bank's at most
-5.8 fF.
+From release 1.3 every signal pin of the engine has a cell next to it: each
+data input drives one ``BUFx8_ASAP7_75t_R`` and nothing else, each output is
+driven by one ``BUFx8_ASAP7_75t_R`` alone, and each clock port drives the
+first buffer of its tree alone, all placed beside their pins and kept out of
+later repairs. An input pin therefore presents a few microns of wire and one
+buffer input to the chip, whatever the logic behind it. The views give each
+pin's capacitance at each corner. In the record build of release 1.3
+(commit f453429, run r38) the engine's input pins present at most 2.66 fF
+at SS and 3.08 fF at FF (``ring_clk``), its data inputs at most 2.14 fF at
+SS (``ring_in_data[38]``), with a median of 1.22 fF over all inputs at SS.
+Release 1.2's engine pins carried up to 32.1 fF (``ring_in_data[26]``). The
+bank's pins are unchanged, at most 5.71 fF at SS (``ent_data[127]``).
 
-The bound takes that difference out for the BUFx4 driver only.
-``make port-arcs-drivers`` compares the final views again with every data
-input driven by ``BUFx2_ASAP7_75t_R`` or ``BUFx12f_ASAP7_75t_R``, at 4 fF on
-the outputs and 5 and 40 ps of clock slew (run r35). The bank's views stay on
-the safe side with both, at most 0.9 ps pessimistic. The engine's do not
-(ps, worst optimism):
+The views are bounded over input drivers from ``BUFx2_ASAP7_75t_R`` to
+``BUFx24_ASAP7_75t_R``, the weakest and the strongest buffers of the
+restricted list, with ``BUFx4_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R``
+between, and over output loads of 0.5 to 16 fF and clock slews of 5 to
+40 ps at the clock ports. ``make port-arcs`` holds every port figure of both
+levels' final views to the netlists with each of the four drivers (the
+constraints' BUFx4 at every load, the others at 4 fF). Within that range
+of drivers and loads the views are safe for setup and hold; outside it they
+were not measured.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 30 30
-
-   * - Driver of the inputs
-     - Corner
-     - Hold
-     - Setup
-   * - ``BUFx2_ASAP7_75t_R``
-     - SS
-     - 5.33 (``in_data[217]``)
-     - 1.87 (``scan_in[6]``)
-   * - ``BUFx2_ASAP7_75t_R``
-     - FF
-     - 4.29 (``in_data[198]``)
-     - none (-0.07)
-   * - ``BUFx12f_ASAP7_75t_R``
-     - SS
-     - 0.28 (``in_data[137]``)
-     - 8.15 (``in_data[217]``)
-   * - ``BUFx12f_ASAP7_75t_R``
-     - FF
-     - none (-0.27)
-     - 4.94 (``in_data[198]``)
-
-The clock-to-output arcs do not depend on the input driver and stay on the
-safe side. The chip must therefore drive the engine's data inputs
-(``in_``, ``ring_in_``, ``ack_ready``, ``rpt_ready`` and ``scan_in``) with
-cells of BUFx4's strength, or time them with the engine's netlists and
-parasitics, or, with drivers between BUFx2 and BUFx12f, time
-them with 6 ps more hold margin and 9 ps more setup margin. Outside that
-range of drivers the difference was not measured.
+Release 1.2's views held for BUFx4's strength only: its engine's input pins
+carried up to 32.1 fF of wire, which the router writes twice into a view
+(in the check tables from an ideal source at the port, and as the pin's
+capacitance), so a driver ahead of the view drove it as a lumped load. With
+BUFx2 its engine views were up to 5.33 ps optimistic for hold and with
+BUFx12f 8.15 ps for setup at SS (run r35). A chip that holds release 1.2's
+views must keep its BUFx4-strength drivers or the margins given with that
+release; release 1.3's views need neither.
 
 What the model leaves out, which the chip must time with the netlists:
 
-- The engine's data inputs with a driver other than BUFx4's strength, unless
-  it takes the margins above (input drivers).
+- Inputs driven by cells weaker than BUFx2 or stronger than BUFx24, and
+  outputs loaded outside 0.5 to 16 fF, which the views were not compared at.
 - The engine's register to register paths, of which it keeps a minimum
   period of ``core_clk`` and ``ring_clk``.
 - Scan shift, since it is written from the functional constraints. Shift is
@@ -452,9 +430,17 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
        ``core_rst_n``, ``ring_rst_n``
 
 The west edge faces the message decoder and the east edge the order sequencer.
-Clocks and resets enter on M7 through the channel between ``u_bank5`` and
-``u_bank6``, near the middle of the south edge. Their placement points in the
-routed DEF are (um):
+From release 1.3 the south pins stand only in the three channels between the
+south banks, on M5 and M7, since every pin has its buffer beside it and a
+pin under a bank would have no row there: the 99 ring ports in the channel
+between ``u_bank4`` and ``u_bank5`` (x 199.0 to 207.0 um), the clocks,
+resets, ``scan_en``, ``scan_mode`` and the scan ports of the top's chains and
+of ``u_bank0``, ``u_bank1``, ``u_bank4`` and ``u_bank5`` (66 pins) in the
+channel between ``u_bank5`` and ``u_bank6`` (x 404.9 to 412.9 um), and the
+scan ports of the other banks' chains (48 pins) in the channel between
+``u_bank6`` and ``u_bank7`` (x 610.7 to 618.7 um). The chip's ring and scan
+wires therefore reach the engine through those channels. The clocks' and
+resets' placement points in the routed DEF are (um, build of commit f453429):
 
 .. list-table::
    :header-rows: 1
@@ -467,14 +453,14 @@ routed DEF are (um):
      - 404.880
      - 0.034
    * - ``ring_rst_n``
-     - 405.008
-     - 0.034
+     - 404.940
+     - 0.042
    * - ``ring_clk``
-     - 405.136
+     - 408.080
      - 0.034
    * - ``core_clk``
-     - 405.264
-     - 0.034
+     - 408.108
+     - 0.042
 
 ``u_bank0`` to ``u_bank3`` form the north row and ``u_bank4`` to ``u_bank7``
 the south row, west to east. The north banks are placed R0 and the south banks

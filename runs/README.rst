@@ -449,6 +449,28 @@ corner. Cells count placed standard cells without taps and fill.
      - not run
      - 22,698 and 31,805
      - the record of release 1.2 stands on a build of its own commit
+   * - r37
+     - f453429 and its steps
+     - both
+     - trial builds: pins buffered at the engine's edge, views bounded over four input drivers, the top's hold at the ECO alone; release 1.2 rebuilt and failed by the driver check
+     - not signed off
+     - not signed off
+     - not signed off
+     - none
+     - 0 (router, after each ECO)
+     - 22,695 and 32,312 (f453429, clean build)
+     - engine 213,872 cells; top hold buffers 649 (1.2: 965); engine input pins at most 2.66 fF at SS (1.2: 32.1)
+   * - r38
+     - f453429
+     - both
+     - record of release 1.3's design on a clean build: bank's whole sign-off, engine's recorded figures with --record (--only); own port-arc check with four drivers
+     - bank +0.046, top +0.091
+     - 0
+     - bank +0.006, top +0.003
+     - not judged
+     - bank 0 judged; top not run
+     - 22,695 and 32,312
+     - bank SIGNOFF PASS; engine 388.0 mW, figures recorded; port arcs with four drivers: none optimistic, at most 2.6 ps pessimistic; hold buffers bank 168, top 649
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -466,4 +488,6 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r31_release.rst``, ``r32_views_and_flat_wires.rst``,
 ``r33_record.rst``, ``r34_release.rst`` (tables in ``r34_port_arcs``),
 ``r35_release.rst`` (probe tables in ``r35_port_arcs_drivers``),
-``r36_record.rst``.
+``r36_record.rst``, ``r37_pin_buffers.rst`` (release 1.2 under the driver
+check in ``r37_release_1_2_drivers``), ``r38_record.rst`` (tables in
+``r38_port_arcs``).

@@ -19,6 +19,63 @@ integration, with every hand-off view, are in
 [doc/integration.rst](doc/integration.rst). Runs and their records are in
 [runs/](runs/README.rst).
 
+## Release 1.3
+
+Release 1.3 buffers every signal pin of the engine next to the pin, so that
+its timing views hold for every input driver the chip may use, and repairs
+the top's hold on the routed wires alone. Function, limits, outlines, pin
+sides and benches are those of release 1.2. Its design is commit f453429,
+its record is run r38 on a clean build of that commit
+([runs/r38_record.rst](runs/r38_record.rst)), and the work that led to it is
+in [runs/r37_pin_buffers.rst](runs/r37_pin_buffers.rst).
+
+The release run of this release starts from a clean clone of the commit
+that holds r38's record, with an empty `build/`; until its record lands
+here, release 1.2 below is the signed-off release. On r38's build the bank
+passed its whole sign-off (SIGNOFF PASS), the engine's recorded checks
+passed, and `make port-arcs` was met with all four drivers.
+
+What changed, and why:
+
+- Every signal pin of `mqe_engine` but the clocks drives, or is driven by,
+  one `BUFx8_ASAP7_75t_R` next to it, found by query over the ports
+  (`flow/scripts/pin_buffers.tcl`). The buffer and its pin net are
+  dont_touch; the buffers stand fixed at their pins through global
+  placement and again once legalized. Each clock port's first tree buffer
+  moves next to its pin. The south pins stand in the three channels
+  between the south banks, since a pin under a bank has no row beside it.
+  The engine's input pins present at most 2.66 fF at SS in its views
+  (release 1.2: 32.1 fF).
+- Both levels' views are bounded over the input drivers BUFx2, BUFx4,
+  BUFx12f and BUFx24, and `make port-arcs`, an own check, compares every
+  port figure with each of them. `make test-port-arcs-drivers` builds
+  release 1.2 again and sees the check fail on its engine views.
+- The top's tree stage and global route repair setup alone, and its ECO
+  repairs all hold with sign-off's extraction: on estimates those stages
+  had padded the `in_` paths to a mean of 49.6 ps of hold at sign-off, and
+  with other trees 650 to 1,190 further ends. 649 hold buffers stay at the
+  top (release 1.2: 965).
+- The top's tree aims at 48 ps of slew at its registers, and a hung clock
+  gate that misses its target on its partner's net tries its own way up the
+  tree.
+
+| Figure | Release 1.2 (r35) | Release 1.3's design (r38) | Target |
+|---|---|---|---|
+| Engine input pin capacitance, worst at SS | 32.1 fF | 2.66 fF (`ring_clk`; data 2.14 fF) | at most 6 fF |
+| Port arcs, worst optimism, any of BUFx2, BUFx4, BUFx12f, BUFx24 | engine up to 479 figures optimistic a corner without BUFx4 (r37) | none | none |
+| Port arcs, worst pessimism | 2.6 ps (BUFx4 only) | 2.6 ps | at most 20 ps |
+| Hold buffers, top (after input ports) | 965 (504) | 649 (55) | at most 800 |
+| Hold buffers, bank | 155 | 168 | not above 155: missed |
+| Placed cells, engine | 213,389 | 213,872 (8 x 22,695 + 32,312) | at most 214,000 |
+| Setup slack, bank / top | +0.0536 / +0.0878 ns | +0.0456 / +0.0910 ns | not lower, or the cause |
+| Hold slack, bank / top | +0.0064 / +0.0032 ns | +0.0061 / +0.0031 ns | not lower, or the cause |
+| Workload power, engine | 388.4 mW | 388.0 mW | at most 440 mW |
+
+The causes of the lower bank slack and of the bank's hold buffers are in
+[runs/r38_record.rst](runs/r38_record.rst): its clock ports' first tree
+buffers now stand next to their pins too, and the bank's tree took another
+shape.
+
 ## Release 1.2
 
 Release 1.2 is commit 8e863fd. It corrects the timing views of both levels
