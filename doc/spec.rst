@@ -1406,7 +1406,13 @@ a3d357b, run r33) places 8 x 22,698 + 31,805 = 213,389 cells, with 155 hold
 buffers a bank and 965 at the top: flat timing had read the banks' outputs
 early because it dropped the wires of the nets they drive, not because of
 their views (run r32), so the ECO's derate is gone, and the tree stage
-estimates the top's clock wires at their M4 and M5 values. The top's
+estimates the top's clock wires at their M4 and M5 values. The design of
+release 1.3 (commit f453429, run r38) places 8 x 22,695 + 32,312 = 213,872
+cells, with 168 hold buffers a bank and 649 at the top, all of the top's
+from its ECO but 47 of the tree stage's setup repair and 13 reset delays.
+Its 700 pin buffers take the place of the flow's 644 port buffers, their
+wires to the logic take repeaters, and its clock tree has 725 buffers where
+release 1.2's had 541 (run r37). The top's
 timing-driven placement now repairs its final placement only, and its
 buffers carry the repeaters' names. The top's repair buffers and repeaters
 together came down from 6,456 to 5,831, against the 3,186 that their

@@ -250,56 +250,35 @@ figures are in [runs/r31_release.rst](runs/r31_release.rst) and release
 
 ## What stays open
 
-- Size. Release 1.2's design places the engine at 213,389 cells (r33)
+- Bank hold buffers: 168 in release 1.3's design (r38), over release 1.2's
+  155. The bank's clock ports' first tree buffers now stand next to their
+  pins like the top's, since the tree stage script is shared, and the
+  bank's tree took another shape; its ECO pads the `ent_` inputs at their
+  25 ps budget as before.
+- Bank setup slack +0.0456 ns (release 1.2: +0.0536): the same change of the
+  bank's tree puts 52 ps of skew against the path from
+  `u_ring.u_commit.shadow[0]` to `u_match.ask_limit[23]` (r38). Bank hold
+  +0.0061 ns and top hold +0.0031 ns are 0.3 and 0.13 ps below release
+  1.2's: both sit at their repair's margin by design.
+- Top hold buffers after input ports: 55 (release 1.2: 504). Ten of their
+  chains keep more than 20 ps of hold at sign-off's binding corner: the two
+  resets' removal delays in scan shift (101 and 114 ps), padded at global
+  route against the shift budget less 30 ps on estimates that read the tree
+  slower than extraction, and eight chains from `in_data` and `scan_in`
+  (21 to 35 ps) that the ECO inserted on routed wires, whose cause was not
+  traced (r38 lists them). The tree stage's setup repair also padded 25
+  ends for hold (47 buffers), which its settings do not stop.
+- Size. The engine places at 213,872 cells (8 x 22,695 + 32,312; r38)
   against the requirements' estimate of about 211,000, within release 1.2's
-  target of 214,000. Each bank is 1,302 cells under its 24,000. The top's
-  own logic synthesizes to 24,235 cells against 19,000 and places at 31,805,
-  with 5,385 repair buffers and repeaters where its routed wires need 3,156
-  at the optimum repeater spacing and 969 at the slew limit
-  (`make repair-groups-mqe_engine`, r33; release 1.1: 5,831 against 3,186).
-  The rest are slew and load repeaters, which also buffer the fan-out of the
-  queue and control nets (5,644 loads on the parse-to-queue nets, 7,446 on
-  `scan_en`), and setup rebuffers of the timing repair at placement. The
-  specification's size section gives the cells by kind and by unit.
-- Hold buffers that stay, in release 1.2's design (r33): 155 a bank (105
-  after input ports, 33 on scan links) and 965 at the top (504 after input
-  ports, 115 on scan links). The bank's ECO, which now extracts the vias as
-  sign-off does, pads the `ent_` inputs, whose derived 25 ps budget leaves
-  them at its 6 ps margin by design (79 buffers). At the top, the tree stage
-  pads 176 paths into the gated `u_ingress` registers against its 5 ps
-  margin on placement estimates, and those keep a mean of 48.8 ps of hold
-  slack at sign-off: the tree stage reads the input budgets' reference on
-  estimates (`make hold-classes-LEVEL`, r33). Release 1.1's held 126 and
-  2,524.
-- Slack below release 1.0's, with its cause (release 1.2's design, r33):
-  - top setup +0.088 ns (1.0: +0.111; 1.1: +0.056): the `rpt_ready` budget
-    of 500 ps into the enable of the report merge's output gate, which hangs
-    on the tree ahead of the reference register. With the tree stage's clock
-    wires estimated at their M4 and M5 values, the gate hangs closer to its
-    stated lead than in release 1.1;
-  - top hold +0.003 ns (1.0: +0.012): `in_data[197]` into the `u_ingress`
-    west registers, where the ECO mends hold to its 3 ps margin, now on the
-    same extraction as sign-off's;
-  - bank hold +0.006 ns (1.0: +0.015): the `ent_` inputs, whose derived
-    minimum budget of 25 ps leaves them at the repair's margin in the bank
-    alone, by design; flat timing of the engine gives their real slack.
-- The engine's views hold only for input drivers of BUFx4's strength, the
-  constraints' driving cell at which they are bounded. The router writes an
-  input's checks from an ideal source at the port, with the port's wire in
-  the tables and its whole capacitance on the pin, so a driver ahead of the
-  view drives that wire as a lumped load on top of its delay in the tables;
-  the raw views' input checks follow the pin
-  capacitance by about 0.5 ps a femtofarad at SS (`scripts/port_wire_offsets`),
-  and the engine's input pins carry up to 32.1 fF, since its input buffers
-  stand away from the pins (the bank's: at most 5.8 fF). With the inputs
-  driven by BUFx2 or BUFx12f, `make port-arcs-drivers` finds the engine's
-  input checks up to 5.33 ps optimistic for hold and 8.15 ps for setup at SS,
-  4.29 and 4.94 ps at FF; the bank's stay safe (r35). That probe is a listed
-  miss. The integration notes give the chip's margins; the fix is to place
-  the engine's input buffers at its pins, or to bound the views over a range
-  of drivers.
-- The views are bounded and compared at output loads of 0.5 to 16 fF and
-  clock slews of 5 to 40 ps, in the functional mode.
+  bound of 214,000 by 128 cells. The pin buffers' wires to the logic cost
+  repeaters, and the top's clock tree has 725 buffers where release 1.2's
+  had 541: left to itself the tree builder aimed at sharper edges once the
+  port buffers stood at the pins, and `-max_slew 48` took that back only in
+  part (r37). The top's own logic synthesizes to 24,235 cells against
+  19,000.
+- The views are bounded and compared at output loads of 0.5 to 16 fF, clock
+  slews of 5 to 40 ps and input drivers from BUFx2 to BUFx24, in the
+  functional mode; outside those the tables were not compared.
 - The memories' timing and power rest on the kit's typical-only views, so
   every figure through them is an estimate, and the memories have no layout.
 - The IR analysis assumes the chip's bumps on a 50 um grid per rail, each a
@@ -323,10 +302,9 @@ figures are in [runs/r31_release.rst](runs/r31_release.rst) and release
 - One set of RC rules serves the slow and the fast corner.
 - The top's timing in sign-off uses the bank's Liberty views; flat timing of
   both netlists is the project's own check, and `make port-arcs` holds both
-  levels' views against their netlists at loads of 0.5 to 16 fF and clock
-  slews of 5 to 40 ps, with the inputs driven by BUFx4 (`make
-  port-arcs-drivers` adds BUFx2 and BUFx12f). Outside those contexts the
-  views' tables are not compared.
+  levels' views against their netlists at loads of 0.5 to 16 fF, clock
+  slews of 5 to 40 ps and input drivers BUFx2, BUFx4, BUFx12f and BUFx24.
+  Outside those contexts the views' tables are not compared.
 - Gate-level simulation, in sign-off and in the own scan and reset checks,
   runs without cell delays.
 - Not run: scan test patterns (ATPG).
