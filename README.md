@@ -9,7 +9,7 @@ message order and reports fills and purges on a stream of its own. The top
 level `mqe_engine` parses, steers, reorders and merges around eight placed
 `mqe_bank` partitions of 256 series each, with 80 SRAM macros in all.
 
-![mqe_engine routed: eight banks around the spine, the monitor keep-out dark green east of the middle](runs/images/mqe_engine_routed.png)
+![mqe_engine routed (release 1.3, commit f453429): eight banks around the spine, the monitor keep-out dark green east of the middle, the south pins in the three channels between the south banks](runs/images/mqe_engine_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
