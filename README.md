@@ -29,11 +29,20 @@ its record is run r38 on a clean build of that commit
 ([runs/r38_record.rst](runs/r38_record.rst)), and the work that led to it is
 in [runs/r37_pin_buffers.rst](runs/r37_pin_buffers.rst).
 
-The release run of this release starts from a clean clone of the commit
-that holds r38's record, with an empty `build/`; until its record lands
-here, release 1.2 below is the signed-off release. On r38's build the bank
-passed its whole sign-off (SIGNOFF PASS), the engine's recorded checks
-passed, and `make port-arcs` was met with all four drivers.
+Release 1.3 is commit 512edcb. Its release run, r39, started from a clean
+clone of the commit with an empty `build/`, beside a copy of the locked
+files: `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS with
+their views and ran the whole sign-off and every own check, and `make
+handoff` then ran on the same build ([runs/r39_release.rst](runs/r39_release.rst)).
+
+- `mqe_bank`: SIGNOFF PASS in r39, with `--release`.
+- `mqe_engine`: SIGNOFF PASS in r39, with `--release`.
+- Own checks in r39: all met, `port-arcs` among them with the inputs driven
+  by BUFx2, BUFx4, BUFx12f and BUFx24.
+- `make handoff` ran on the same build, with `check-sdc` met at both levels.
+- The record check held both levels to `runs/signoff.csv`, written by r38
+  on a clean build of f453429, whose netlists, DEFs, LEFs and views r39's
+  build equals.
 
 What changed, and why:
 
@@ -59,9 +68,10 @@ What changed, and why:
   gate that misses its target on its partner's net tries its own way up the
   tree.
 
-| Figure | Release 1.2 (r35) | Release 1.3's design (r38) | Target |
+| Figure | Release 1.2 (r35) | Release 1.3 (r39; cells and hold buffers r38, same build) | Target |
 |---|---|---|---|
 | Engine input pin capacitance, worst at SS | 32.1 fF | 2.66 fF (`ring_clk`; data 2.14 fF) | at most 6 fF |
+| Flat setup (SS) / hold (FF) | +0.0536 / +0.0032 ns | +0.0456 / +0.0031 ns | not lower, or the cause |
 | Port arcs, worst optimism, any of BUFx2, BUFx4, BUFx12f, BUFx24 | engine up to 479 figures optimistic a corner without BUFx4 (r37) | none | none |
 | Port arcs, worst pessimism | 2.6 ps (BUFx4 only) | 2.6 ps | at most 20 ps |
 | Hold buffers, top (after input ports) | 965 (504) | 649 (55) | at most 800 |
@@ -71,8 +81,10 @@ What changed, and why:
 | Hold slack, bank / top | +0.0064 / +0.0032 ns | +0.0061 / +0.0031 ns | not lower, or the cause |
 | Workload power, engine | 388.4 mW | 388.0 mW | at most 440 mW |
 
-The causes of the lower bank slack and of the bank's hold buffers are in
-[runs/r38_record.rst](runs/r38_record.rst): its clock ports' first tree
+The figures before and after, by kind, are in
+[runs/r39_release.rst](runs/r39_release.rst). The causes of the lower bank
+and flat setup slack (the bank's own path) and of the bank's hold buffers are
+in [runs/r38_record.rst](runs/r38_record.rst): its clock ports' first tree
 buffers now stand next to their pins too, and the bank's tree took another
 shape.
 
@@ -91,8 +103,8 @@ their views and ran the whole sign-off and every own check, and
 - `mqe_engine`: SIGNOFF PASS in r35, with `--release`.
 - Own checks in r35: all met, `port-arcs` among them.
 - `make handoff` ran on the same build, with `check-sdc` met at both levels.
-- Known limit: the engine's views are safe for input drivers of BUFx4's
-  strength only; with BUFx2 or BUFx12f they are up to 5.3 ps (hold) and
+- Known limit (mended in release 1.3): the engine's views are safe for
+  input drivers of BUFx4's strength only; with BUFx2 or BUFx12f they are up to 5.3 ps (hold) and
   8.2 ps (setup) optimistic at some inputs (What stays open; the integration
   notes give the chip's margins).
 
@@ -216,20 +228,22 @@ with `--release`, every own check met
 
 ## Targets and measured figures
 
-Every figure is from run r35, the release run of commit 8e863fd (whole
+Every figure is from run r39, the release run of commit 512edcb (whole
 sign-off of both levels with `--release`, SIGNOFF PASS, and every own
-check), unless the row names another run. r35's sign-off figures equal those
-of r33 on commit a3d357b, the record of the same design. Release 1.1's
-figures are in [runs/r31_release.rst](runs/r31_release.rst) and release
-1.0's in [runs/r20_release.rst](runs/r20_release.rst).
+check), unless the row names another run. r39's sign-off figures equal those
+of r38 on commit f453429, the record of the same design. Release 1.2's
+figures are in [runs/r35_release.rst](runs/r35_release.rst), release 1.1's
+in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
+[runs/r20_release.rst](runs/r20_release.rst).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.054 ns, top +0.088 ns (1.1: +0.054, +0.056; 1.0: +0.027, +0.111; the top's cause under What stays open) |
-| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.1: +0.004, +0.002; 1.0: +0.015, +0.012) |
-| Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.054 ns (SS), hold +0.003 ns (FF) (1.1: +0.054, +0.002) |
-| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic, inputs driven by BUFx4 (other drivers under What stays open) |
-| Scan shift at 100 MHz | met | setup +4.596 ns at the top, hold as in functional mode; all 54 chains shift in simulation |
+| Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.046 ns, top +0.091 ns (1.2: +0.054, +0.088; 1.0: +0.027, +0.111; the bank's cause under What stays open) |
+| Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.2: +0.006, +0.003; 1.0: +0.015, +0.012) |
+| Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.046 ns (SS), hold +0.003 ns (FF) (1.2: +0.054, +0.003) |
+| Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic with BUFx2, BUFx4, BUFx12f or BUFx24 driving the inputs; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic |
+| Engine input pin capacitance, worst at SS (goal of release 1.3) | at most 6 fF | 2.66 fF (`ring_clk`), data inputs 2.14 fF (release 1.2: 32.1 fF) |
+| Scan shift at 100 MHz | met | flat setup +4.871 ns, hold +0.011 ns (FF); all 54 chains shift in simulation |
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (bench `latency`) |
 | Replacement spacing of one series | at most 4 cycles | 4 (bench `dr2`) |
 | Bank throughput | at least 490 series per 1,000 cycles | 499 (bench `workload`) |
@@ -239,12 +253,12 @@ figures are in [runs/r31_release.rst](runs/r31_release.rst) and release
 | Top outline (goal) | at most 323,880 um2, about 2:1 | 817.776 x 396.048 um, 323,878 um2, 2.06:1 |
 | Channels between partitions | at most 12 um | 9.96 to 10.01 um (r31) |
 | Keep-out of the monitor, 30 x 30 um | no cells, no M1 to M4 | met (routed check) |
-| Bank size | about 24,000 cells with hold buffers | 22,698 placed (155 hold buffers) |
-| Top's own cells | about 19,000 | 31,805 placed (24,235 at synthesis; 965 hold buffers) |
-| All cells of the engine | about 211,000; goal of release 1.2 at most 214,000 | 213,389 placed (8 x 22,698 + 31,805) |
-| SLVT share | at most 32% at each level | bank 3.6%, top 4.2% |
-| Static IR drop | 1% bank, 2% top | bank 0.27%, top 0.79% (worst rail) |
-| Power on the sustained workload, TT | goal: engine at most 440 mW | bank 47.7 mW, engine 388.4 mW |
+| Bank size | about 24,000 cells with hold buffers | 22,695 placed (168 hold buffers; r38) |
+| Top's own cells | about 19,000 | 32,312 placed (24,235 at synthesis; 649 hold buffers, 700 pin buffers; r38) |
+| All cells of the engine | about 211,000; goal at most 214,000 | 213,872 placed (8 x 22,695 + 32,312; r38) |
+| SLVT share | at most 32% at each level | bank 3.1%, top 4.2% |
+| Static IR drop | 1% bank, 2% top | bank 0.31%, top 0.79% (worst rail) |
+| Power on the sustained workload, TT | goal: engine at most 440 mW | bank 47.7 mW, engine 388.0 mW |
 | Banned cells in the final netlists | zero | zero at both levels |
 | Routing layers | M1 to M6 bank, M1 to M7 top, M8 and M9 power | met |
 
@@ -292,8 +306,8 @@ figures are in [runs/r31_release.rst](runs/r31_release.rst) and release
   320 and 656 of the top's 3,280. The rest of each die is not checked by the
   deck, though sign-off compares every wire, via and cell of the GDS with the
   database. Markers of the rules that stock blocks break too are not judged:
-  34,667 markers in 12 rules in the bank and 1,188,279 in 16 rules at the top
-  (r35).
+  37,050 markers in 13 rules in the bank and 1,194,070 in 15 rules at the top
+  (r39).
 - LVS: the kit has no LVS deck. The command traces the GDS's metal and vias
   to the cells' pins and extracts no devices. The SRAM macros are black boxes
   taken as their LEF pins, in DRC and LVS alike.
