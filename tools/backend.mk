@@ -205,6 +205,7 @@ SDC_SPREAD    := 0.1
 # Per level: $(1) is the level. A session times one corner, with typical
 # libraries where the level's settings name none.
 define HANDOFF_LEVEL
+$(1)_HANDOFF_SPEF = $$($(1)_RESULTS)/6_final_rcx.spef
 $(1)_CORNER_SESSION = export FLOW_HOME=$(FLOW_HOME) && . $$($(1)_VARS) && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
   export TYPICAL_LIB_FILES="$$$${TYPICAL_LIB_FILES:-$$$$TC_NLDM_LIB_FILES $(TYPICAL_BLOCK_LIBS.$(1))}" && \
   timeout $(LAYOUT_TIMEOUT) $(LAYOUT_EXE) -exit -no_init -threads $(HANDOFF_CORES)
@@ -215,7 +216,7 @@ sdc-$(1): final-$(1)
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  name=$(1)_$$$${mode}_$$$$corner; log=$$($(1)_REPORT)/sdc/$$$$name.log; \
 	  export VIEW_CORNER=$$$$corner MODE_SDC=constraints/$(1)_$$$$mode.sdc SDC_OUT=$$($(1)_FINAL)/$$$$name.sdc \
-	    SDC_WRITTEN=$$($(1)_REPORT)/sdc/$$$$name.written.sdc; \
+	    SDC_WRITTEN=$$($(1)_REPORT)/sdc/$$$$name.written.sdc VIEW_SPEF=$$($(1)_HANDOFF_SPEF); \
 	  $$($(1)_CORNER_SESSION) scripts/standalone_sdc.tcl > $$$$log 2>&1 || { tail -n 20 $$$$log; exit 1; }; \
 	  grep '^standalone_sdc' $$$$log; \
 	done; done
@@ -225,7 +226,8 @@ check-sdc-$(1):
 	  name=$(1)_$$$${mode}_$$$$corner; report=$$($(1)_REPORT)/sdc/$$$$name.check.txt; \
 	  reference=$$($(1)_REPORT)/sdc/$$$$name.written.sdc; \
 	  if [ $$$$mode = func ]; then reference=$$($(1)_RESULTS)/6_final.sdc; fi; \
-	  export VIEW_CORNER=$$$$corner REFERENCE_SDC=$$$$reference STANDALONE_SDC=$$($(1)_FINAL)/$$$$name.sdc SPREAD=$(SDC_SPREAD); \
+	  export VIEW_CORNER=$$$$corner REFERENCE_SDC=$$$$reference STANDALONE_SDC=$$($(1)_FINAL)/$$$$name.sdc SPREAD=$(SDC_SPREAD) \
+	    VIEW_SPEF=$$($(1)_HANDOFF_SPEF); \
 	  $$($(1)_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $$$$report 2>&1 || status=1; \
 	  grep -E ' against |^  |^check_standalone_sdc|^Error' $$$$report || tail -n 5 $$$$report; \
 	done; done; \
@@ -235,14 +237,17 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
 
 # The check must fail on an engine file with one budget 100 ps off, one left
-# out and one clock's output budgets moved together, and name all three
+# out and one clock's output budgets moved together, and name all three. It
+# must also fail on a file written from the router's own extraction, whose
+# clock arrivals leave out the vias' resistance.
 TEST_SDC_DIR := $(BUILD)/tests/sdc
+TEST_SDC_CORNER := slow
 .PHONY: test-check-sdc
 test-check-sdc:
 	@mkdir -p $(TEST_SDC_DIR)
 	@tclsh tests/cases/wrong_port_budget.tcl $(mqe_engine_FINAL)/mqe_engine_func_slow.sdc $(TEST_SDC_DIR)/wrong_port_budget.sdc
 	@export VIEW_CORNER=slow REFERENCE_SDC=$(mqe_engine_RESULTS)/6_final.sdc SPREAD=$(SDC_SPREAD) \
-	  STANDALONE_SDC=$(CURDIR)/$(TEST_SDC_DIR)/wrong_port_budget.sdc; \
+	  VIEW_SPEF=$(mqe_engine_HANDOFF_SPEF) STANDALONE_SDC=$(CURDIR)/$(TEST_SDC_DIR)/wrong_port_budget.sdc; \
 	  $(mqe_engine_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $(TEST_SDC_DIR)/wrong_port_budget.txt 2>&1; \
 	  echo $$? > $(TEST_SDC_DIR)/wrong_port_budget.status
 	@grep -E '^  MISS|^check_standalone_sdc' $(TEST_SDC_DIR)/wrong_port_budget.txt
@@ -255,6 +260,20 @@ test-check-sdc:
 	@grep -q '^  MISS ring_clk output max delays moved by' $(TEST_SDC_DIR)/wrong_port_budget.txt || \
 	  { echo "the SDC check did not find the ring outputs' budgets moved"; exit 1; }
 	@echo "the SDC check failed on the three planted budgets, as it must"
+	@export VIEW_CORNER=$(TEST_SDC_CORNER) MODE_SDC=constraints/mqe_engine_func.sdc VIEW_SPEF=$(mqe_engine_RESULTS)/6_final.spef \
+	  SDC_OUT=$(CURDIR)/$(TEST_SDC_DIR)/router_extraction.sdc SDC_WRITTEN=$(CURDIR)/$(TEST_SDC_DIR)/router_extraction.written.sdc; \
+	  $(mqe_engine_CORNER_SESSION) scripts/standalone_sdc.tcl > $(TEST_SDC_DIR)/router_extraction.log 2>&1 || \
+	  { tail -n 20 $(TEST_SDC_DIR)/router_extraction.log; exit 1; }
+	@export VIEW_CORNER=$(TEST_SDC_CORNER) REFERENCE_SDC=$(mqe_engine_RESULTS)/6_final.sdc SPREAD=$(SDC_SPREAD) \
+	  VIEW_SPEF=$(mqe_engine_HANDOFF_SPEF) STANDALONE_SDC=$(CURDIR)/$(TEST_SDC_DIR)/router_extraction.sdc; \
+	  $(mqe_engine_CORNER_SESSION) scripts/check_standalone_sdc.tcl > $(TEST_SDC_DIR)/router_extraction.txt 2>&1; \
+	  echo $$? > $(TEST_SDC_DIR)/router_extraction.status
+	@grep -E '^  [a-z_]+_clk: |^  MISS|^check_standalone_sdc' $(TEST_SDC_DIR)/router_extraction.txt
+	@[ "$$(cat $(TEST_SDC_DIR)/router_extraction.status)" = 1 ] || \
+	  { echo "the SDC check did not fail on the file written from the router's extraction"; exit 1; }
+	@grep -q '^  MISS the head gives .* arrival as' $(TEST_SDC_DIR)/router_extraction.txt || \
+	  { echo "the SDC check did not name the arrivals of the router's extraction"; exit 1; }
+	@echo "the SDC check failed on the file written from the router's extraction, as it must"
 
 # Both levels are checked, whichever misses first
 .PHONY: check-floorplan-final
