@@ -36,7 +36,7 @@ help:
 	@echo "make views-mqe_engine  abstract and SS/TT/FF timing views of the routed engine (build/mqe_engine/final)"
 	@echo "make sdc-LEVEL     stand-alone constraints of each mode and corner (build/LEVEL/final/LEVEL_MODE_CORNER.sdc)"
 	@echo "make check-sdc-LEVEL  the stand-alone constraints against the router's written ones"
-	@echo "make test-check-sdc   the constraints check must fail on a wrong and a missing port budget"
+	@echo "make test-check-sdc   the constraints check must fail on wrong and missing port budgets and on the router's extraction"
 	@echo "make bound-views-LEVEL  the level's timing views moved to the safe side of its routed netlist"
 	@echo "make port-arcs     every port arc of both levels' views against their netlists, SS FF TT, four input drivers"
 	@echo "make test-port-arcs  the port-arc comparison must fail on a view with an early arc"

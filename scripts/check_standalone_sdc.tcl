@@ -18,19 +18,21 @@ set corner [setting VIEW_CORNER]
 set reference_file [setting REFERENCE_SDC]
 set standalone_file [setting STANDALONE_SDC]
 set spread [setting SPREAD]
-foreach file [list $reference_file $standalone_file] {
+set parasitics [setting VIEW_SPEF]
+foreach file [list $reference_file $standalone_file $parasitics] {
   if {![file readable $file]} {
     stop "cannot read $file"
   }
 }
 
-# The routed level at this corner, timed with the stand-alone file, which
-# must read cleanly. The reference pins' arrivals are taken from it.
+# The routed level at this corner with the handed-off parasitics, timed with
+# the stand-alone file, which must read cleanly. Every reference arrival below
+# is measured here, never taken from a file's head.
 foreach library [setting [string toupper $corner]_LIB_FILES] {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $parasitics
 if {[catch {read_sdc $standalone_file} message]} {
   stop "$standalone_file does not read: $message"
 }
@@ -150,13 +152,23 @@ proc expected_move {clock direction side} {
     stop "the stand-alone file names no reference register for $clock"
   }
   set flow_pin [dict get $::flow_references $clock]
-  lassign [dict get $::standalone_references $clock] pin early late
+  set pin [lindex [dict get $::standalone_references $clock] 0]
   if {$direction eq "input"} {
-    return [expr {$side eq "max" ? $late - [arrival $flow_pin max] : $early - [arrival $flow_pin min]}]
+    return [expr {$side eq "max" ? [arrival $pin max] - [arrival $flow_pin max] : [arrival $pin min] - [arrival $flow_pin min]}]
   }
-  return [expr {$side eq "max" ? [arrival $flow_pin min] - $early : [arrival $flow_pin max] - $late}]
+  return [expr {$side eq "max" ? [arrival $flow_pin min] - [arrival $pin min] : [arrival $flow_pin max] - [arrival $pin max]}]
 }
 set misses {}
+dict for {clock entry} $standalone_references {
+  lassign $entry pin early late
+  foreach side {min max} written [list $early $late] {
+    set measured [arrival $pin $side]
+    if {abs($written - $measured) > $spread} {
+      lappend misses [format "the head gives %s's %s arrival as %.4f ps, and these parasitics give %.4f ps" \
+        $pin [expr {$side eq "min" ? "early" : "late"}] $written $measured]
+    }
+  }
+}
 if {$references} {
   lappend misses "[file tail $standalone_file] still names $references reference pins"
 }
@@ -208,9 +220,12 @@ foreach {own other name} [list $reference_others $standalone_others $reference_f
 }
 
 puts "[file tail $standalone_file] against [file tail $reference_file], $corner corner"
+puts "  parasitics [file tail $parasitics]"
 dict for {clock pin} $flow_references {
   if {[dict exists $standalone_references $clock]} {
-    puts "  $clock: [lindex [dict get $standalone_references $clock] 0] here, $pin in [file tail $reference_file]"
+    set here [lindex [dict get $standalone_references $clock] 0]
+    puts [format "  %s: %s here at %.4f and %.4f ps, %s in %s" $clock $here \
+      [arrival $here min] [arrival $here max] $pin [file tail $reference_file]]
   }
 }
 puts "  $spread ps allowed between a group's ports, and between its move and the reference registers' difference"

@@ -17,13 +17,14 @@ set corner [setting VIEW_CORNER]
 set mode_sdc [setting MODE_SDC]
 set written [setting SDC_WRITTEN]
 set standalone [setting SDC_OUT]
+set parasitics [setting VIEW_SPEF]
 
-# Routed level at this corner alone, as sign-off times it
+# Routed level at this corner alone, with the parasitics that are handed off
 foreach library [setting [string toupper $corner]_LIB_FILES] {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 write_sdc -digits 4 $written
