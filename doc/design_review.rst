@@ -129,8 +129,9 @@ flow run that covers it. Bench runs are selected with ``+test=NAME``.
        late, and at SS 450 of the 512 registers then stood 60 to 65 ps ahead
        of the mean, over the 55.5 ps (5% of the period) allowed.
      - High
-     - The lead of a hung clock gate is set on the mid-point arrival at FF,
-       21 ps for the west registers and 11 ps for the holding registers.
+     - The lead of a hung clock gate is set on the mid-point arrival at FF.
+       Every ``u_ingress`` gate, on one tree net, leads by 15 ps, and the
+       report merge's output and hop gates stand at the mean.
      - Run r23, sign-off's ``clocks`` check of ``mqe_engine`` and
        ``make port-clocks``
    * - R3-2

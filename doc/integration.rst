@@ -542,8 +542,10 @@ Clocks and resets
      - async
      - Active low, synchronized inside. Hold at least 16 ``ring_clk`` cycles.
 
-Both clocks must run while a reset is held. The clock insertion delay of the
-engine is in its Liberty model, and the chip's tree balances against it.
+Both clocks must run at all times, while a reset is held and outside reset.
+What the engine does with either clock stopped is not specified. The clock
+insertion delay of the engine is in its Liberty model, and the chip's tree
+balances against it.
 
 The message decoder that drives ``in_`` must share the engine's
 ``core_rst_n``. It must drop a message that a core reset interrupts and start

@@ -18,6 +18,7 @@ ready are both high. Every signal is sampled and driven on rising edges.
 
 * Outside reset, the engine never lowers a valid it has raised on ``ack_``
   or ``rpt_`` before the transfer, and keeps the data unchanged until then.
+  ``ack_valid`` holds as well, so 01 never becomes 11 before the transfer.
   The bank does the same on its ``rpt_``.
 * The engine does not need ``in_valid`` or ``ring_in_valid`` to stay high
   until the transfer, and takes nothing while ready is low.
@@ -49,13 +50,13 @@ Engine ports
      - 1
      -
      -
-     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - 1.111 ns in ``func``, 10 ns in ``shift``. Runs at all times.
    * - ``ring_clk``
      - in
      - 1
      -
      -
-     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns, asynchronous to ``core_clk``. Runs at all times.
    * - ``core_rst_n``
      - in
      - 1
@@ -134,7 +135,8 @@ Engine ports
      - 1
      - ring
      - 0
-     - High only while every node of the engine is out of ring reset
+     - High exactly while every node of the engine is out of ring reset.
+       Rises 6 ``ring_clk`` cycles after ``ring_rst_n`` rises.
    * - ``ring_in_data``
      - in
      - 48
@@ -179,10 +181,11 @@ Engine ports
      - Tied low in the RTL, chain outputs once stitched
 
 "none" marks a data output that has no reset and is unknown until its first
-valid. ``in_ready``, ``ack_valid``, ``rpt_valid`` and ``ring_in_ready`` go low
-at the first edge of their clock after their reset is asserted, one edge
-before the logic behind them is reset, and ``ring_out_valid`` within three ring
-cycles. A transfer on that first edge is lost with everything else in flight.
+valid. ``in_ready``, ``ack_valid``, ``rpt_valid``, ``ring_in_ready`` and
+``ring_out_valid`` go low at the first edge of their clock after their reset
+is asserted, one edge before the logic behind them is reset. A beat or frame
+taken in on that first edge is lost with everything else in flight. An
+acknowledgment, report or frame that leaves on that edge is whole.
 
 The outside budgets in ``func`` are 450 ps on ``in_``, 500 ps on ``ack_`` and
 ``rpt_`` and 4 ns on the ring ports. In ``shift`` every port has 4 ns outside.
@@ -514,7 +517,7 @@ Reports on ``rpt_``
      - BAND_PURGE
      - 0
      - Remaining quantity of the entry's maker's own level
-     - That side's quantity as last sent by the maker
+     - That side's quantity in the maker's last accepted entry on the series
 
 Kinds 0 and 4 to 15 are never sent. A FILL is priced at the resting level.
 
@@ -638,7 +641,9 @@ Commit sequence
 3. The node copies its registers one ring cycle after it takes the
    ``COMMIT`` frame, or later if its previous commit is still in its
    handshake (about 7 ring cycles). A write that reaches the node after the
-   copy waits for the next commit.
+   copy waits for the next commit. When the copy comes one ring cycle after
+   the ``COMMIT``, a write in the frame right behind it lands in the cycle of
+   the copy and is not copied.
 4. The commit has landed in the core within 20 ring cycles of the cycle in
    which the ``COMMIT`` frame was taken on ``ring_in_``. Entries taken on
    ``in_`` from then on use the new band, and messages whose header is taken
@@ -681,8 +686,9 @@ Resets and the first transfers
      - Each bank clears its 256 index sets and book rows, one a cycle, and all
        nodes commit. ``ent_ready`` rises when a bank's clear and commit are both
        done, and ``in_ready`` when every bank has shown ``ent_ready`` and the
-       top's commit has landed, a little over 256 cycles after the reset ends.
-       Tags start again from 0.
+       top's commit has landed. With ``ring_clk`` running and the ring out of
+       reset, ``in_ready`` rises exactly 266 ``core_clk`` cycles after
+       ``core_rst_n`` rises. Tags start again from 0.
    * - First beat after core reset
      - Taken in the first cycle ``in_ready`` is high, and always a header.
        Its entries find an empty book and index (``prev`` 0), and use the ring
@@ -772,9 +778,12 @@ Where requests meet
    * - Reports of one bank
      - In entry order, and in index order within an entry.
    * - ``ack_ready`` held low
-     - ``ack_`` holds its beat. The window fills, and with 32 entries
-       outstanding ``in_ready`` goes low. Reports of entries already in the
-       banks keep flowing. Nothing is lost.
+     - ``ack_`` holds its beat. The window and the ``ack_`` stage fill, and
+       ``in_ready`` goes low once at most 44 entries wait: 32 in the window, 4
+       in the ``ack_`` stage (a result frees its tag as it enters that stage)
+       and two beats of two entries in each of the ``in_`` stage and the
+       holding register. Reports of entries already in the banks keep
+       flowing. Nothing is lost.
    * - ``rpt_ready`` held low
      - ``rpt_`` holds its report, the merge chain and the report queues fill,
        and the banks stop issuing. ``ent_ready`` and then ``in_ready`` go low.

@@ -226,7 +226,7 @@ Top ring node
 
 The top node holds eight 32-bit maker enable words, one bit a maker, and the
 commit register. Its core side gives the 256 enable bits to the ingress. It
-also drives ``ring_in_ready``, which is high only while every node of the
+also drives ``ring_in_ready``, which is high exactly while every node of the
 engine is out of ring reset. The ring is described under Register ring.
 
 
@@ -853,13 +853,16 @@ register pipeline, so the banks see resets that are synchronous to their
 clocks. The synchronized reset reaches every unit and every bank through two
 register stages, so all of them leave reset in the same cycle. Every other flop
 has a synchronous reset or none. Only valids, pointers, counters and state are
-reset, and datapath registers are not. The clocks must run during reset, and
-each reset must be held for at least 16 cycles of its own clock.
+reset, and datapath registers are not. Both clocks must run at all times,
+during reset too, and each reset must be held for at least 16 cycles of its
+own clock.
 
-``in_ready``, ``ack_valid``, ``rpt_valid`` and ``ring_in_ready`` are gated
-with the synchronized reset, so they go low as soon as the reset is asserted,
-two cycles before the logic behind them is reset. A transfer in those cycles
-would be lost to the reset anyway. ``ring_out_valid`` and the bank's outputs
+``in_ready``, ``ack_valid``, ``rpt_valid``, ``ring_in_ready`` and
+``ring_out_valid`` are gated with the first register of their reset pipeline
+(``core_rst_spine_n`` or ``ring_rst_spine_n``). They go low at the first edge
+of their clock after the reset is asserted, one edge before the logic behind
+them is reset. A beat or frame taken in on that edge is lost with everything
+else in flight, and one that leaves on that edge is whole. The bank's outputs
 go low within three cycles.
 
 Core reset alone
@@ -880,20 +883,21 @@ only through a valid way.
 
 The top raises its own commit request. ``in_ready`` stays low until every bank
 has shown ``ent_ready`` high once since the reset and the top's commit has
-landed. With the ring running, the clear dominates, and ``in_ready`` rises a
-little over 256 core cycles after the reset ends. The first beat taken is a
-header.
+landed. With the ring running and out of reset, the clear's 256 cycles
+outlast the commits, and ``in_ready`` rises 266 ``core_clk`` cycles after
+``core_rst_n`` rises. The first beat taken is a header.
 
 Ring reset alone
 ----------------
 
 The ring registers return to their reset values and frames in the ring are
-dropped. ``ring_in_ready`` is low until every node is out of reset. The core's
-shadows and active seeds keep their values, and traffic continues without a
-break. Until the next commit, a ring read therefore returns the reset value
-while the core still uses the value committed before. A core request that
-arrives during a ring reset waits until the ring is out of reset, so ``in_ready``
-takes longer to rise when both resets overlap.
+dropped. ``ring_in_ready`` is low until every node is out of reset, and rises
+6 ``ring_clk`` cycles after ``ring_rst_n`` rises. The core's shadows and
+active seeds keep their values, and traffic continues without a break. Until
+the next commit, a ring read therefore returns the reset value while the core
+still uses the value committed before. A core request that arrives during a
+ring reset waits until the ring is out of reset, so ``in_ready`` takes longer
+to rise when both resets overlap.
 
 When both resets are asserted together, everything starts from its default.
 When a ring reset starts after a core reset has ended but before its commit has
@@ -1024,13 +1028,16 @@ inputs still need no hold buffer.
 At the top the ingress registers at the west edge capture ``in_`` with a
 0 ps minimum budget, which the early derate on the reference register and the
 late derate on the capturing one turn into about 35 ps of hold to find at FF.
-Their two clock gates hang on the tree like the macros, through drivers beside
-a tree net, with the mid-point arrival at FF 21 ps before the registers' mean.
-The holding registers next to them get 11 ps, so that the short paths between
-the two and on to the parse register keep their hold. In r23 the two groups
-landed 15 and 13 ps ahead of the mean at FF. Port registers on both sides of
-a partition boundary, and at the top's own ports, are checked for skew, within
-55.5 ps of the mean (5% of the period) at every corner.
+Every clock gate of ``u_ingress``, those of the holding registers next to
+them included, hangs on the tree like the macros, through a driver beside one
+shared tree net, with the mid-point arrival at FF 15 ps before the registers'
+mean. The short paths between the two groups and on to the parse register
+keep their hold because both groups get the same lead. The skid and main
+registers of the report merge's output stage and of its east and west hops
+have direct paths between them, so their clock gates hang on one tree net
+each, at the mean. Port registers on both sides of a partition boundary, and
+at the top's own ports, are checked for skew, within 55.5 ps of the mean (5%
+of the period) at every corner.
 
 The two clocks are asynchronous. The only crossings are the commit (valid and
 acknowledge levels, each through ``mqe_sync``, and the hold registers) and the
@@ -1047,12 +1054,20 @@ rest on the plan's estimates rather than on a measured run, they say so.
 Throughput
 ----------
 
-A message of 64 series spread evenly over at least four banks takes 33 beats,
+A message of 64 series in rotation over at least four banks takes 33 beats,
 one header and 32 entry beats. The ideal at the engine is 64 / 33 per cycle,
 or 1,939 series per 1,000 cycles. A bank issues on every second cycle, so its
 ideal is 500 series per 1,000 cycles. Spread over four banks, each bank gets
 64 / 33 / 4 = 0.485 entries a cycle, below its 0.5. A quote that spreads over
 fewer banks is limited to 500 per 1,000 cycles for each bank it uses.
+
+The 1,900 series per 1,000 cycles that the engine must reach assume that the
+series take their banks in rotation over four or more banks, and that the
+rotation runs on from one message to the next. Other orders have no promised
+rate. A bank that gets more than one entry every two cycles, or a second
+two-entry beat within four cycles, runs out of credit, and the parse register
+then waits for every bank. Eight series on each of the eight banks in random
+order is such an order.
 
 Bank latency
 ------------

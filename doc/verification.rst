@@ -98,7 +98,7 @@ mutant runs on the benches of the following commit.
      - Engine
    * - Throughput (series per 1,000 cycles)
      - 499 (at least 490)
-     - 1,939 in each even-spread run (at least 1,900)
+     - 1,939 in each run in rotation (at least 1,900)
    * - Latency and spacing (cycles)
      - 8 and 4 (at most 11 and 4)
      -

@@ -240,6 +240,7 @@ in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.046 ns, top +0.091 ns (1.2: +0.054, +0.088; 1.0: +0.027, +0.111; the bank's cause under What stays open) |
 | Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.2: +0.006, +0.003; 1.0: +0.015, +0.012) |
+| Port registers' clock arrival off the mean, SS and FF | at most 55.5 ps (5% of the period) | engine 53.9 ps, bank 10.6 ps, both at SS (`make port-clocks`; the least margin of any target) |
 | Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.046 ns (SS), hold +0.003 ns (FF) (1.2: +0.054, +0.003) |
 | Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic with BUFx2, BUFx4, BUFx12f or BUFx24 driving the inputs; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic |
 | Engine input pin capacitance, worst at SS (goal of release 1.3) | at most 6 fF | 2.66 fF (`ring_clk`), data inputs 2.14 fF (release 1.2: 32.1 fF) |
@@ -247,7 +248,7 @@ in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
 | Bank latency, `ent_` to `res_` | at most 11 cycles | 8 (bench `latency`) |
 | Replacement spacing of one series | at most 4 cycles | 4 (bench `dr2`) |
 | Bank throughput | at least 490 series per 1,000 cycles | 499 (bench `workload`) |
-| Engine throughput, even spreads | at least 1,900 series per 1,000 cycles | 1,939 (minimum of `workload`, `paired`, `eight`) |
+| Engine throughput, series in rotation over four or more banks, kept across messages | at least 1,900 series per 1,000 cycles | 1,939 (minimum of `workload`, `paired`, `eight`) |
 | Partition starting utilization | 52% | 52% at the floorplan, 55.3% routed (r31) |
 | Bank outline (goal) | at most 30,530 um2 | 195.86 x 155.86 um, 30,528 um2 |
 | Top outline (goal) | at most 323,880 um2, about 2:1 | 817.776 x 396.048 um, 323,878 um2, 2.06:1 |
@@ -321,6 +322,12 @@ in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
   Outside those contexts the views' tables are not compared.
 - Gate-level simulation, in sign-off and in the own scan and reset checks,
   runs without cell delays.
+- Crosstalk: the router's repair of nets into and over the hardened banks
+  against switching neighbours is off at both levels (see
+  [tools/README.rst](tools/README.rst)); at the top's global route in r07 it
+  had added 6,108 buffers on 5,845 nets. No noise or crosstalk-delay analysis
+  runs in the flow, the own checks or sign-off, so chip sign-off must cover
+  it.
 - Not run: scan test patterns (ATPG).
 
 ## Building
