@@ -3,8 +3,11 @@
 
 BACKEND_CORES ?= 8
 
-# The tree builder spends skew on timing unless -max_skew bounds it; 30 ps
-# keeps the port registers within sign-off's 30 ps of the mean arrival
+# The tree builder spends skew on timing unless -max_skew bounds it. The
+# option caps the skew between the registers of each tree, a reserve for
+# routing included, at 30 ps in the builder's own estimate. It does not hold
+# the port registers to sign-off's limit of 55.5 ps (5% of the period) off
+# the mean arrival, which the hung clock gates and the derates also move.
 BACKEND_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 
 # The top's tree aims at 48 ps of slew at its registers. Left to the tree
