@@ -54,15 +54,17 @@ bank, and a flat timing run or an ECO inside the engine needs them.
      - Taps and fillers, which have no function
    * - SPEF
      - ``mqe_engine.spef``, ``mqe_bank.spef``
-     - Extracted by the router from each routed database with the platform's
-       extraction rules
+     - Extracted by OpenROAD from each routed level's DEF with the
+       platform's extraction rules and via resistances, as sign-off extracts
+       it
      - The rules have one wire corner, so the same file serves SS, TT and FF.
        The engine's file stops at the bank pins, and a flat run reads the
        bank's file under each instance.
    * - SDC
      - ``LEVEL_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
        ``typical`` and ``fast``
-     - ``scripts/standalone_sdc.tcl`` on the routed tree, one corner a session
+     - ``scripts/standalone_sdc.tcl`` on the routed tree with the SPEF
+       above, one corner a session
      - The clock path that an output's register shares with the reference
        register, so outputs are a little stricter than at sign-off
    * - Audit
@@ -75,10 +77,9 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
 (0.77 V, 0 C). The restricted cell list binds synthesis, repair, clock tree and
 ECO at both levels, and a chip-level ECO inside the engine must use it too.
 
-The figures below come from run r33, the sign-off record of release 1.2's
-design (commit a3d357b), where not marked otherwise; the release run of
-release 1.2 has not been made. Its hand-off audit found 0 banned instances
-among 22,708 in the bank and 31,813 in the engine.
+The figures below come from run r40, the release run of release 1.4 (commit
+3236c81), where no other run is named. Its hand-off audit found 0 banned
+instances among 22,705 in the bank and 32,320 in the engine.
 
 Engine abstract
 ---------------
@@ -97,8 +98,8 @@ files into ``build/mqe_engine/final``. The abstract is 817.776 x 396.048 um.
      - M4
      - One a pin
    * - 213 signals of the south edge
-     - M7
-     - One a pin
+     - M5, M7
+     - One a pin, 122 on M5 and 91 on M7
    * - ``VDD``
      - M8, M9
      - 65 straps on M8, 135 on M9
@@ -125,7 +126,7 @@ every arc, while the chip's own clock driver is applied to the model's tables.
 
 The model counts every figure from the clock edge at the clock port, so clock
 latency is folded into the arcs. In the slow model, ``core_clk`` reaches the
-registers 465 to 654 ps after the port (rising edge, ideal slew at the port),
+registers 491 to 686 ps after the port (rising edge, ideal slew at the port),
 which makes setup at the ``core_clk`` inputs negative and hold large. The
 model holds this spread as the clock's minimum and maximum tree path, for the
 chip's tree builder to balance against.
@@ -266,14 +267,14 @@ The constraints in ``constraints/`` count each port budget from the mean clock
 arrival at the level's registers. They take it from the sign-off helper, which
 names the register nearest the mean as a reference pin on the built tree. A
 timer that sees the engine as a block has no such pin, and the arrival differs
-by corner (571 ps early at SS and 322 ps at FF for ``core_clk``), so one file
+by corner (604.5 ps early at SS and 345.3 ps at FF for ``core_clk``), so one file
 can't hold it for all corners. We write one file a mode and corner instead,
 with every port delay counted from the ideal clock edge and the reference
 register's arrival at that corner added in.
 
 ``make sdc-LEVEL`` reads each mode's constraints into the routed level at one
-corner, with its SPEF, has the router write them out, and replaces each
-reference pin by its arrival. An input delay gains the late arrival for setup
+corner, with the SPEF that is handed off, has the router write them out, and
+replaces each reference pin by its arrival. An input delay gains the late arrival for setup
 and the early one for hold, as the timer takes them. An output delay loses the
 early arrival for setup and the late one for hold. The head of each file names
 the reference registers and their arrivals:
@@ -288,28 +289,28 @@ the reference registers and their arrivals:
      - ``ring_clk``, early and late (ps)
    * - ``mqe_engine``
      - slow
-     - 571.4, 660.4
-     - 398.8, 465.1
+     - 604.5, 702.5
+     - 458.5, 531.1
    * - ``mqe_engine``
      - typical
-     - 413.1, 476.2
-     - 293.1, 341.3
+     - 440.1, 513.8
+     - 352.1, 402.4
    * - ``mqe_engine``
      - fast
-     - 322.0, 369.9
-     - 231.2, 269.2
+     - 345.3, 402.9
+     - 284.7, 328.2
    * - ``mqe_bank``
      - slow
-     - 268.5, 319.0
-     - 75.6, 89.4
+     - 280.0, 330.1
+     - 103.0, 119.2
    * - ``mqe_bank``
      - typical
-     - 192.4, 227.1
-     - 54.6, 64.4
+     - 203.9, 239.6
+     - 73.4, 84.8
    * - ``mqe_bank``
      - fast
-     - 149.2, 175.4
-     - 42.7, 50.2
+     - 160.8, 188.6
+     - 56.4, 65.0
 
 Inputs are timed exactly as at sign-off. At an output the timer also gives back
 the clock path that the launching register shares with the reference register,
@@ -325,10 +326,13 @@ tests only the rewriting. Both files must constrain the same ports on the same
 clocks, and every other command must be equal, apart from the library named by
 a driving cell.
 
-The flow's file keeps the reference register picked when the tree was built,
-while each corner here picks its own. The check therefore takes each clock's
-reference register in both files and works out the difference of their
-arrivals at the corner. The delays fall into groups by clock, direction and
+The check reads the same SPEF as the hand-off and measures every reference
+register's arrival itself. A file whose head gives an arrival more than
+0.1 ps off the measured one is a miss, so a file written from other
+parasitics fails. The flow's file keeps the reference register picked when
+the tree was built, while each corner here picks its own. The check
+therefore takes each clock's reference register in both files and works out
+the difference of their measured arrivals at the corner. The delays fall into groups by clock, direction and
 side (setup or hold), and every group must move by exactly that difference
 within 0.1 ps. The ports of a group must agree with each other within 0.1 ps.
 The largest move of a group in each file, with the difference it matched, is:
@@ -347,38 +351,38 @@ The largest move of a group in each file, with the difference it matched, is:
      - ``func``
      - slow
      - ``core_clk`` input setup
-     - +8.97
-     - +8.97
+     - -21.88
+     - -21.88
    * - ``mqe_engine``
      - ``func``
      - typical
      - ``core_clk`` input setup
-     - +6.03
-     - +6.03
+     - -15.10
+     - -15.10
    * - ``mqe_engine``
      - ``func``
      - fast
      - ``core_clk`` input setup
-     - +3.72
-     - +3.72
+     - -11.69
+     - -11.69
    * - ``mqe_bank``
      - ``func``
      - slow
-     - ``core_clk`` input setup
-     - +4.52
-     - +4.52
+     - ``core_clk`` input hold
+     - +1.81
+     - +1.81
    * - ``mqe_bank``
      - ``func``
      - typical
-     - ``core_clk`` input setup
-     - +3.16
-     - +3.16
+     - ``core_clk`` input hold
+     - +1.27
+     - +1.27
    * - ``mqe_bank``
      - ``func``
      - fast
-     - ``core_clk`` input setup
-     - +1.81
-     - +1.81
+     - ``core_clk`` input hold
+     - +0.90
+     - +0.90
    * - both
      - ``shift``
      - all three
@@ -397,9 +401,20 @@ fail on all three::
 
   MISS ack_ready input core_clk rise min rise is constrained in 6_final.sdc alone
   MISS ack_ready input core_clk rise min fall is constrained in 6_final.sdc alone
-  MISS in_valid input core_clk rise max rise is 1210.4 ps, and 1101.4 ps in 6_final.sdc, 100.0 ps off the other ports' move
-  MISS in_valid input core_clk rise max fall is 1210.4 ps, and 1101.4 ps in 6_final.sdc, 100.0 ps off the other ports' move
-  MISS ring_clk output max delays moved by -5.09 ps, where the reference registers differ by -0.09 ps
+  MISS in_valid input core_clk rise max rise is 1252.5 ps, and 1174.4 ps in 6_final.sdc, 100.0 ps off the other ports' move
+  MISS in_valid input core_clk rise max fall is 1252.5 ps, and 1174.4 ps in 6_final.sdc, 100.0 ps off the other ports' move
+  MISS ring_clk output max delays moved by 0.15 ps, where the reference registers differ by 5.15 ps
+  check_standalone_sdc: MISS
+
+It then writes the same file from the router's own extraction, which leaves
+out the vias' resistance, and the check must fail on it too. At SS the
+router's extraction clocks the ``ring_clk`` reference register 14.1 ps sooner
+on its early arrival and 15.5 ps sooner on its late one than the handed-off
+SPEF does::
+
+  MISS the head gives u_ring_node.g_word[2].word[0]$_DFF_P_/CLK's early arrival as 444.9662 ps, and these parasitics give 459.0874 ps
+  MISS the head gives u_ring_node.g_word[2].word[0]$_DFF_P_/CLK's late arrival as 514.0489 ps, and these parasitics give 529.5942 ps
+  MISS ring_clk input max delays moved by -22.04 ps, where the reference registers differ by -6.50 ps
   check_standalone_sdc: MISS
 
 
@@ -606,8 +621,8 @@ and 1,600 on VSS, in ``signoff/mqe_engine_power.toml``). The chip plan must
 confirm this bump map. M8 and M9 are 1.8 um straps at 6 um pitch a rail, and
 the banks get M7 straps every 2.4 um a rail that land on their M6 pins. Inside
 each bank the power pins are on M6 and the grid uses M5 and M6 straps. The
-drop measured at the top is 0.85% on VDD and 0.91% on VSS, with each bank
-drawing the 55.1 mW of its own sign-off run.
+worst drop measured at the top is 0.79% (5.5 mV), with each bank drawing the
+47.7 mW of its own sign-off run, and the bank's own is 0.31%.
 
 The 3% static IR drop of the engine is shared as 2% at the top and 1% in each
 bank (12.6 mV and 6.3 mV at 0.63 V). The chip's own drop up to the bumps is
@@ -640,27 +655,27 @@ be read from the final netlist.
      - Inverted at ``scan_out``
    * - ``mqe_engine`` own
      - 0
-     - 1,348
+     - 1,354
      - ``core_clk``
      - no
    * - ``mqe_engine`` own
      - 1
-     - 1,329
+     - 1,333
      - ``core_clk``
      - yes
    * - ``mqe_engine`` own
      - 2
-     - 1,340
+     - 1,330
      - ``core_clk``
      - no
    * - ``mqe_engine`` own
      - 3
-     - 1,367
+     - 1,357
      - ``core_clk``
      - yes
    * - ``mqe_engine`` own
      - 4
-     - 1,324
+     - 1,334
      - ``core_clk``
      - no
    * - ``mqe_engine`` own
@@ -670,27 +685,27 @@ be read from the final netlist.
      - no
    * - ``mqe_bank``
      - 0
-     - 1,108
+     - 1,122
      - ``core_clk``
      - no
    * - ``mqe_bank``
      - 1
-     - 1,115
+     - 1,125
      - ``core_clk``
      - yes
    * - ``mqe_bank``
      - 2
-     - 1,130
+     - 1,100
      - ``core_clk``
      - no
    * - ``mqe_bank``
      - 3
-     - 1,123
+     - 1,141
      - ``core_clk``
      - yes
    * - ``mqe_bank``
      - 4
-     - 1,126
+     - 1,114
      - ``core_clk``
      - no
    * - ``mqe_bank``
@@ -704,7 +719,7 @@ passes an odd number of inverting links. The engine's own chains hold 7,336
 flops and each bank's 5,721. Shift runs at 100 MHz with ``scan_mode`` and
 ``scan_en`` high. ``scan_mode`` bypasses the reset synchronizers, so the
 resets are controlled from their ports during test. A full load takes as many
-cycles as the longest chain, 1,367 cycles or 13.67 us. In the simulator,
+cycles as the longest chain, 1,357 cycles or 13.57 us. In the simulator,
 ``make scan-shift-final`` shifts through every chain of both final netlists,
 and all 60 chains pass.
 

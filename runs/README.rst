@@ -482,6 +482,17 @@ corner. Cells count placed standard cells without taps and fill.
      - 0 judged
      - 22,695 and 32,312
      - engine 213,872 cells, 388.0 mW; port arcs: none optimistic with BUFx2 to BUFx24, at most 2.6 ps pessimistic; engine input pins at most 2.66 fF
+   * - r40
+     - 3236c81
+     - both
+     - release run of release 1.4 from a clean clone: whole sign-off of each level with --release, SIGNOFF PASS; every own check met; hand-off with stand-alone constraints on the handed-off SPEF, check-sdc met, test-check-sdc failing the router-extraction file as it must
+     - bank +0.046, top +0.091
+     - 0
+     - bank +0.006, top +0.003
+     - not judged
+     - 0 judged
+     - 22,695 and 32,312
+     - layout of release 1.3; engine ring_clk port budgets moved 12.1 to 17.1 ps, core_clk 1.6 to 2.9 ps, bank at most 2.5 ps
 
 Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_first_route.rst``, ``r04_bank_signoff.rst``, ``r05_engine_signoff.rst``,
@@ -501,4 +512,4 @@ Records: ``r01_trial_synthesis.rst``, ``r02_first_placement.rst``,
 ``r35_release.rst`` (probe tables in ``r35_port_arcs_drivers``),
 ``r36_record.rst``, ``r37_pin_buffers.rst`` (release 1.2 under the driver
 check in ``r37_release_1_2_drivers``), ``r38_record.rst`` (tables in
-``r38_port_arcs``), ``r39_release.rst``.
+``r38_port_arcs``), ``r39_release.rst``, ``r40_release.rst``.

@@ -9,7 +9,7 @@ message order and reports fills and purges on a stream of its own. The top
 level `mqe_engine` parses, steers, reorders and merges around eight placed
 `mqe_bank` partitions of 256 series each, with 80 SRAM macros in all.
 
-![mqe_engine routed (release 1.3, commit f453429): eight banks around the spine, the monitor keep-out dark green east of the middle, the south pins in the three channels between the south banks](runs/images/mqe_engine_routed.png)
+![mqe_engine routed (the layout of releases 1.3 and 1.4, commit f453429): eight banks around the spine, the monitor keep-out dark green east of the middle, the south pins in the three channels between the south banks](runs/images/mqe_engine_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -18,6 +18,42 @@ are in [doc/verification.rst](doc/verification.rst) and the notes for chip
 integration, with every hand-off view, are in
 [doc/integration.rst](doc/integration.rst). Runs and their records are in
 [runs/](runs/README.rst).
+
+## Release 1.4
+
+Release 1.4 is commit 3236c81. It has release 1.3's layout and corrects the
+hand-off constraints and the documents. Its release run, r40, started from a
+clean clone of the commit with an empty `build/`, beside a copy of the
+locked files: `make signoff SIGNOFF_FLAGS=--release` built both levels to
+GDS with their views and ran the whole sign-off and every own check, and
+`make handoff` and `make test-check-sdc` then ran on the same build
+([runs/r40_release.rst](runs/r40_release.rst)).
+
+- `mqe_bank`: SIGNOFF PASS in r40, with `--release`.
+- `mqe_engine`: SIGNOFF PASS in r40, with `--release`.
+- Own checks in r40: all met.
+- `make handoff` ran on the same build, with `check-sdc` met at both levels.
+- The record check held both levels to `runs/signoff.csv`, written by r38
+  on f453429. Every sign-off figure of r40 equals r39's, and r40's netlists
+  and DEFs equal those of an earlier build of the same sources.
+
+What changed:
+
+- The stand-alone constraints (`LEVEL_MODE_CORNER.sdc`) now count every
+  port delay from the reference register's clock arrival on the SPEF that
+  is handed off, the extraction with the vias' resistance that equals
+  sign-off's. Release 1.3's files counted from the router's own extraction,
+  which moves the engine's `ring_clk` budgets by 12.1 to 17.1 ps, its
+  `core_clk` budgets by 1.6 to 2.9 ps and the bank's by up to 2.5 ps (r40).
+- `make check-sdc-LEVEL` reads the same SPEF and measures each file's
+  reference arrivals itself. `make test-check-sdc` sees it fail on a file
+  written from the router's extraction.
+- The specification, the interface and the integration notes state the
+  ports' behaviour at a reset, the acknowledgment stall, the clock leads and
+  the throughput's assumed order as the design has them, and give the
+  outcomes that were left open.
+
+No ECO or metal-change script or patch went out of use with this release.
 
 ## Release 1.3
 
@@ -228,10 +264,11 @@ with `--release`, every own check met
 
 ## Targets and measured figures
 
-Every figure is from run r39, the release run of commit 512edcb (whole
+Every figure is from run r40, the release run of commit 3236c81 (whole
 sign-off of both levels with `--release`, SIGNOFF PASS, and every own
-check), unless the row names another run. r39's sign-off figures equal those
-of r38 on commit f453429, the record of the same design. Release 1.2's
+check), unless the row names another run. r40's sign-off figures equal those
+of r39 (release 1.3) and of r38 on commit f453429, the record of the same
+layout. Release 1.2's
 figures are in [runs/r35_release.rst](runs/r35_release.rst), release 1.1's
 in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
 [runs/r20_release.rst](runs/r20_release.rst).
@@ -240,7 +277,7 @@ in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.111 ns, 33 ps uncertainty, 5% OCV | setup slack bank +0.046 ns, top +0.091 ns (1.2: +0.054, +0.088; 1.0: +0.027, +0.111; the bank's cause under What stays open) |
 | Hold at SS and FF | not negative, 8 ps uncertainty | bank +0.006 ns, top +0.003 ns, both at FF (1.2: +0.006, +0.003; 1.0: +0.015, +0.012) |
-| Port registers' clock arrival off the mean, SS and FF | at most 55.5 ps (5% of the period) | engine 53.9 ps, bank 10.6 ps, both at SS (`make port-clocks`; the least margin of any target) |
+| Port registers' `core_clk` arrival off the mean, SS and FF | at most 55.5 ps (5% of the period) | engine 53.9 ps at SS (25.2 at FF), bank 10.6 ps at SS (9.1 at FF), from `make port-clocks`; the least margin of any target |
 | Flat timing across the hierarchy, both modes, every corner | not negative | setup +0.046 ns (SS), hold +0.003 ns (FF) (1.2: +0.054, +0.003) |
 | Timing views against the netlists, every port, SS and FF | none optimistic, at most 20 ps pessimistic | none optimistic with BUFx2, BUFx4, BUFx12f or BUFx24 driving the inputs; at most 1.6 ps (bank) and 2.6 ps (engine) pessimistic |
 | Engine input pin capacitance, worst at SS (goal of release 1.3) | at most 6 fF | 2.66 fF (`ring_clk`), data inputs 2.14 fF (release 1.2: 32.1 fF) |
@@ -308,7 +345,7 @@ in [runs/r31_release.rst](runs/r31_release.rst) and release 1.0's in
   deck, though sign-off compares every wire, via and cell of the GDS with the
   database. Markers of the rules that stock blocks break too are not judged:
   37,050 markers in 13 rules in the bank and 1,194,070 in 15 rules at the top
-  (r39).
+  (r40).
 - LVS: the kit has no LVS deck. The command traces the GDS's metal and vias
   to the cells' pins and extracts no devices. The SRAM macros are black boxes
   taken as their LEF pins, in DRC and LVS alike.
